@@ -1,0 +1,611 @@
+Rime-ACQ interface
+==================
+
+Rime-ACQ takes samples from the L2 front-end decimator on ``clk``, sends reports to the
+tracking-channel manager on ``clk`` and is configured over the chip's register ring on
+``ring_clk``. The two clocks are asynchronous to each other. In this document an edge is a rising
+edge of ``clk`` and a ring edge is a rising edge of ``ring_clk``.
+
+
+Ports
+-----
+
+An input budget is the external delay after the launching edge, and an output budget is the time
+the receiver needs before the next edge. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 12 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 977.5 ps period
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - core reset, low active
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 20 ns period
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - ring reset, low active
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - input 390 ps
+     - a sample is offered in this cycle
+   * - ``smp_i``
+     - in
+     - 4
+     - ``clk``
+     - input 390 ps
+     - in-phase part, two's complement
+   * - ``smp_q``
+     - in
+     - 4
+     - ``clk``
+     - input 390 ps
+     - quadrature part, two's complement
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - output 440 ps
+     - a report beat is sent in this cycle
+   * - ``rpt_rank``
+     - out
+     - 2
+     - ``clk``
+     - output 440 ps
+     - rank of the beat, 0 (best) to 3
+   * - ``rpt_delay``
+     - out
+     - 15
+     - ``clk``
+     - output 440 ps
+     - code delay d in composite chips
+   * - ``rpt_bin``
+     - out
+     - 8
+     - ``clk``
+     - output 440 ps
+     - Doppler bin index b
+   * - ``rpt_metric``
+     - out
+     - 32
+     - ``clk``
+     - output 440 ps
+     - metric, unsigned
+   * - ``rpt_tag``
+     - out
+     - 8
+     - ``clk``
+     - output 440 ps
+     - tag of the snapshot searched
+   * - ``rpt_last``
+     - out
+     - 1
+     - ``clk``
+     - output 440 ps
+     - 1 on the rank 3 beat
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - input 10 ns
+     - a byte is on ``ring_in_data``
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - input 10 ns
+     - ring byte from the previous node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - output 10 ns
+     - a byte is on ``ring_out_data``
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - output 10 ns
+     - ring byte to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - shift mode
+     - input 4 ns
+     - scan enable and clock-gate test enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - shift mode
+     - input 4 ns
+     - bypasses the reset synchronizers, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 17
+     - shift mode
+     - input 4 ns
+     - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - shift mode
+     - output 4 ns
+     - as ``scan_in``
+
+All ``rpt_`` outputs and both ``ring_out_`` outputs come straight from flops. Every ``rpt_`` field
+is 0 while ``rpt_valid`` is 0, and ``ring_out_data`` is 0 while ``ring_out_valid`` is 0. In shift
+mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1. The RTL leaves ``scan_in``
+unread and ties ``scan_out`` to 0, because the chains are stitched after synthesis.
+
+
+Sample port
+-----------
+
+A sample is taken at an edge where ``smp_valid`` is 1 and the core is out of reset, together with
+``smp_i`` and ``smp_q``. Samples are accepted at up to one a cycle, for as long as they come,
+although the decimator gives one every 1,000 cycles. There is no handshake back.
+
+Every sample taken since the core reset ended is counted, modulo 2^32, whether a capture runs or
+not. Outside a capture a sample is otherwise ignored.
+
+When the core takes ACQUIRE, the next 20,460 samples taken form the snapshot, sample 0 first. The
+core takes the command a few ring_clk cycles after the CONTROL write, so which port sample opens
+the snapshot is not fixed relative to the ring. SNAP_START says which one. It is the number of
+samples taken before the snapshot's first sample, counted from the end of the core reset. For
+example, if 1,000 samples arrive while the core is idle after reset and the next one opens the
+snapshot, SNAP_START reads 1,000 once the snapshot is complete.
+
+We call c_L the edge at which the snapshot's last sample (the 20,460th) is taken. At that edge
+snapshot-valid is set, the tag is incremented (modulo 256, so the first snapshot after a core
+reset has tag 1) and SNAP_START takes its new value.
+
+
+Report port
+-----------
+
+After each pass of a search the block sends a report of four beats on consecutive cycles, ranks 0
+to 3 of the best four candidates of the whole search so far. A beat carries:
+
+* ``rpt_delay``, the code delay d of the candidate. Chip 0 of the CM code lines up with snapshot
+  sample d, which is port sample SNAP_START + d in the count above.
+* ``rpt_bin``, the bin index b, whose frequency word is DOP_START + b × DOP_STEP.
+* ``rpt_metric``, ``|Re D| + |Im D|`` of the candidate, as the specification defines it.
+* ``rpt_tag``, the tag of the snapshot being searched.
+* ``rpt_last``, 1 on the rank 3 beat only.
+
+Candidates are ranked by metric (larger first), then by bin (smaller first), then by delay
+(smaller first). Bin and delay together are unique within a search, so there are no remaining
+ties. An empty sorter slot is sent as metric 0, delay 15'h7FFF and bin 8'hFF, and loses to any
+candidate, including one with metric 0. Every pass that the size rule below allows has at least
+12 sortable lanes (the last pass at 96 lanes), so a report never contains an empty slot.
+
+Report timing
+~~~~~~~~~~~~~
+
+After ACQUIRE, the rank r beat of the k-th pass of the search (k = 0, 1, 2 and so on, counted over
+all bins) is registered at edge
+
+  c_L + 20,736 + LANES + 20,480k + r,
+
+and ``rpt_valid`` is 1 in the cycle after that edge. At 128 lanes the first report's beats are at
+c_L + 20,864 to c_L + 20,867, and every later report follows 20,480 edges after the one before.
+A search of BIN_COUNT bins sends BIN_COUNT × PASS_COUNT reports unless it is aborted.
+
+After SEARCH, the first pass starts 256 edges after the last write of the code load, which is
+not visible at the ports. The reports then follow each other every 20,480 edges at the same
+offset from their pass as above.
+
+For example, the first ACQUIRE after a core reset, at 128 lanes with BIN_COUNT = 1,
+PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after edge
+     - ``rpt_valid``
+     - ``rpt_rank``
+     - ``rpt_delay``
+     - ``rpt_bin``
+     - ``rpt_metric``
+     - ``rpt_tag``
+     - ``rpt_last``
+   * - c_L + 20,863
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - c_L + 20,864
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - c_L + 20,865
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+   * - c_L + 20,866
+     - 1
+     - 2
+     - 2
+     - 0
+     - 0
+     - 1
+     - 0
+   * - c_L + 20,867
+     - 1
+     - 3
+     - 3
+     - 0
+     - 0
+     - 1
+     - 1
+   * - c_L + 20,868
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain. The node passes every byte on with one ring_clk cycle of
+delay, so ``ring_out_valid`` and ``ring_out_data`` after a ring edge equal ``ring_in_valid`` and
+``ring_in_data`` at that edge. The only change it makes is to the data bytes of a read addressed
+to it.
+
+A frame is six consecutive valid bytes: node ID, command, and the data bytes d0 to d3, least
+significant first. Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the
+register address. The node ID of Rime-ACQ is 8'h2C. Frames for other IDs pass unchanged.
+
+* A frame starts only on a valid byte whose previous cycle had ``ring_in_valid`` = 0, so frames
+  must be separated by at least one idle cycle. The node watches ``ring_in_valid`` during its own
+  reset too.
+* A frame with fewer than six consecutive valid bytes is dropped, and no write is applied. A read
+  has no side effect, so the data bytes of a short read frame that did pass the node carry the
+  register bytes as usual.
+* A seventh or later consecutive valid byte starts nothing and passes unchanged.
+* A write is applied at the ring edge that takes d3. Its data bytes pass unchanged.
+* A read takes the register's value at the ring edge that takes the command byte, and d0 to d3
+  leave carrying that value, least significant byte first, whatever data the frame brought.
+* Addresses 8 to 127 read as 0 and ignore writes. Writes to read-only registers are ignored, and
+  CONTROL reads as 0.
+
+The write frame below sets CODE_INIT to the PRN 1 initial state, 742417664 (octal), which is
+0x078A1FB4. The read frame that follows reads STATUS from an idle core that is ready and holds a
+valid snapshot with tag 3 (0x00000318). Bytes are in hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring edge
+     - ``ring_in_data`` (write)
+     - ``ring_out_data`` (write)
+     - ``ring_in_data`` (read)
+     - ``ring_out_data`` (read)
+   * - 1
+     - 2C (ID)
+     - 2C
+     - 2C (ID)
+     - 2C
+   * - 2
+     - 83 (write, address 3)
+     - 83
+     - 02 (read, address 2)
+     - 02, STATUS taken here
+   * - 3
+     - B4 (d0)
+     - B4
+     - 00
+     - 18
+   * - 4
+     - 1F (d1)
+     - 1F
+     - 00
+     - 03
+   * - 5
+     - 8A (d2)
+     - 8A
+     - 00
+     - 00
+   * - 6
+     - 07 (d3), CODE_INIT written here
+     - 07
+     - 00
+     - 00
+
+``ring_in_valid`` is 0 at ring edges 0 and 7 and 1 from 1 to 6, and ``ring_out_valid`` follows it
+one cycle later. The output columns give ``ring_out_data`` in the cycle after each ring edge.
+
+
+Registers
+---------
+
+Every ring-side register is 0 after a ring reset. Fields not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - address
+     - register
+     - access
+     - fields
+   * - 0
+     - ID
+     - read
+     - [15:0] 16'h4C32, [23:16] LANES, [31:24] 0 (0x00804C32 at 128 lanes)
+   * - 1
+     - CONTROL
+     - write
+     - [1:0] command: 0 CLEAR, 1 ACQUIRE, 2 SEARCH, 3 ABORT. Other bits are ignored.
+   * - 2
+     - STATUS
+     - read
+     - see below
+   * - 3
+     - CODE_INIT
+     - read/write
+     - [26:0] initial state of the CM shift register
+   * - 4
+     - DOP_START
+     - read/write
+     - [31:0] frequency word of bin 0, signed
+   * - 5
+     - DOP_STEP
+     - read/write
+     - [31:0] frequency step from bin to bin, signed
+   * - 6
+     - SEARCH_SIZE
+     - read/write
+     - [7:0] BIN_COUNT, [15:8] PASS_FIRST, [23:16] PASS_COUNT
+   * - 7
+     - SNAP_START
+     - read
+     - [31:0] samples taken before the snapshot's first sample, counted from the end of the core
+       reset (0 after a core reset)
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - BUSY
+     - 1 from the take of an accepted ACQUIRE or SEARCH until the last beat of the last pass's
+       report, or until ABORT is taken
+   * - 2:1
+     - PHASE
+     - 0 idle, 1 capture (ACQUIRE, with code load alongside), 2 code load (SEARCH), 3 search (from
+       the end of capture or code load to the last report beat)
+   * - 3
+     - CORE_READY
+     - the core is out of reset and the ring side has seen its last reset
+   * - 4
+     - SNAP_VALID
+     - a complete snapshot is stored
+   * - 5
+     - PENDING
+     - a command has been accepted by the ring side and its handshake with the core is not complete
+   * - 15:8
+     - TAG
+     - tag of the last complete snapshot
+   * - 16
+     - ERR_BUSY
+     - ACQUIRE or SEARCH refused while busy
+   * - 17
+     - ERR_NO_SNAPSHOT
+     - SEARCH refused without a valid snapshot
+   * - 18
+     - ERR_SIZE
+     - ACQUIRE or SEARCH refused for its SEARCH_SIZE
+   * - 19
+     - ERR_PENDING
+     - command or set-up write refused while PENDING was 1
+   * - 20
+     - ERR_NOT_READY
+     - command refused while CORE_READY was 0
+   * - 21
+     - ERR_DROPPED
+     - a pending command was withdrawn because of a core reset
+
+BUSY, PHASE, CORE_READY, SNAP_VALID, TAG and SNAP_START come from the core and reach the ring side a
+few ring_clk cycles late. The error bits 16 to 21 are sticky. Each is set by its event and cleared
+only by CLEAR or a ring reset.
+
+
+Commands
+--------
+
+Ring-side checks
+~~~~~~~~~~~~~~~~
+
+These checks are made at the ring edge that takes d3 of the write, on the state before that edge.
+
+* CLEAR clears the six error bits and is never refused, also while PENDING is 1.
+* ACQUIRE, SEARCH or ABORT is refused with ERR_PENDING when PENDING is 1, and otherwise with
+  ERR_NOT_READY when CORE_READY is 0. If neither applies, the request goes to the core and PENDING
+  is set.
+* A write to CODE_INIT, DOP_START, DOP_STEP or SEARCH_SIZE is refused with ERR_PENDING when
+  PENDING is 1, and the register keeps its value. Otherwise it is applied, also while the core is
+  in reset, because these registers are on the ring side.
+
+Core-side checks
+~~~~~~~~~~~~~~~~
+
+The core takes the request a few ring_clk cycles after the write and copies CODE_INIT, DOP_START,
+DOP_STEP and SEARCH_SIZE with it. Later writes to them only affect the next command. For ACQUIRE
+and SEARCH the core then makes these checks. Each sets its own error bit, and any one refuses the
+command.
+
+* ERR_BUSY when the core is busy.
+* ERR_NO_SNAPSHOT for SEARCH when snapshot-valid is 0.
+* ERR_SIZE when BIN_COUNT is 0, PASS_COUNT is 0, or PASS_FIRST + PASS_COUNT exceeds
+  ceil(20,460 / LANES), which is 214, 183 or 160 at 96, 112 or 128 lanes.
+
+ABORT is never refused by the core. A refused command changes nothing but its error bits and
+PENDING. The running work, the sorter, the snapshot, snapshot-valid, the tag and the code SRAM are
+left as they were. The error bits and the fall of PENDING are seen a few ring_clk cycles after the
+take.
+
+An accepted ACQUIRE clears the sorter and snapshot-valid and starts code load and capture. An
+accepted SEARCH clears the sorter and starts code load. Either sets BUSY.
+
+ABORT
+~~~~~
+
+If ABORT is taken while the core is idle it does nothing. While busy it has the effects below. The
+edge at which it is taken lies a few ring_clk cycles after the write, so a report burst due within
+that window may or may not be sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - phase when ABORT is taken
+     - effect
+   * - capture (ACQUIRE)
+     - Capture and code load stop. Snapshot-valid stays 0, the tag and SNAP_START keep the previous
+       snapshot's values, and the banks hold a partly overwritten snapshot.
+   * - code load (SEARCH)
+     - Code load stops and the code SRAM holds part of the new code. Snapshot-valid stays as it
+       was, so a later SEARCH may use the snapshot, and it reloads the code.
+   * - search
+     - No new pass starts, the pass in progress gives no candidates, and no report burst starts
+       after the edge ABORT is taken. A burst already started sends all four beats.
+
+In every case BUSY falls and PHASE returns to 0 at the edge ABORT is taken, even when up to three
+beats of a burst are still to come.
+
+
+Collisions
+----------
+
+The table gives the outcome wherever two requests meet on one resource, or says that the order is
+free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ACQUIRE or SEARCH while busy
+     - refused with ERR_BUSY, and the running work goes on
+   * - ACQUIRE, SEARCH or ABORT while PENDING is 1
+     - refused with ERR_PENDING
+   * - set-up write while PENDING is 1
+     - refused with ERR_PENDING, the register keeps its value
+   * - CLEAR at the ring edge that raises an error
+     - the new error stays set
+   * - two errors raised by one command
+     - both are set (for example ERR_BUSY and ERR_SIZE)
+   * - ACQUIRE, SEARCH or ABORT while the core is in reset
+     - refused with ERR_NOT_READY once CORE_READY shows 0. If the ring side has not yet seen
+       ``core_ready`` fall, the command becomes pending and is withdrawn with ERR_DROPPED when it
+       does. It does not run.
+   * - set-up write while the core is in reset
+     - applied
+   * - core reset while a command is pending
+     - the command is withdrawn with ERR_DROPPED. If the core had already taken it, the reset has
+       ended it. A command never runs twice.
+   * - samples outside a capture
+     - ignored, but counted for SNAP_START
+   * - samples at one a cycle
+     - all taken, and a capture then ends 20,459 edges after its first sample
+   * - sample while the core is in reset
+     - not taken and not counted
+   * - ACQUIRE taken while samples arrive
+     - the first sample taken after the take opens the snapshot. The ring side cannot tell which
+       one that will be, and SNAP_START reports it.
+   * - reports of consecutive passes
+     - never overlap, they are 20,480 edges apart
+   * - equal metrics in the sorter
+     - the smaller bin ranks first, then the smaller delay
+   * - STATUS or SNAP_START read while the core changes them
+     - the four data bytes come from one value, taken at the ring edge of the command byte
+   * - ring reset within a few ring_clk cycles after a command write
+     - free. The command runs if the core took it first and is withdrawn otherwise. The ring side
+       keeps no record of it, and a refusal that returns during the reset is lost. BUSY shows
+       which happened.
+
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+From the first edge after ``rst_n`` falls, every core flop is held in reset. ``rpt_valid`` and
+every ``rpt_`` field are 0, a report burst in progress is cut, and no sample is taken or counted.
+Code load, capture and search stop. Snapshot-valid, the tag, SNAP_START and the sample count return
+to 0. ``core_ready`` falls, and the ring side sees it a few ring_clk cycles later and withdraws a
+pending command with ERR_DROPPED. The ring registers keep their values, and ring traffic through
+the node goes on.
+
+When ``rst_n`` rises between edges 0 and 1, edges 1 and 2 are still in reset and edge 3 is the
+first at which the core acts. A sample offered at edge 3 is taken and counted (it is sample 0 of
+the count), and it is ignored because no capture can be running. CORE_READY returns to 1 a few
+ring_clk cycles after the release, once the ring side has acknowledged the reset. Until STATUS
+shows it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+From the first ring edge after ``ring_rst_n`` falls, ``ring_out_valid`` and ``ring_out_data`` are
+0 and no byte is passed on. All ring registers, PENDING and the error bits are 0, and a command
+that the core has not taken is withdrawn. A command that the core has taken, a running search and
+its reports go on.
+
+When ``ring_rst_n`` rises between ring edges 0 and 1, ring edge 3 is the first at which the node
+acts. A byte at ring edge 3 is passed on, and it starts a frame if ``ring_in_valid`` was 0 at ring
+edge 2. A byte at ring edge 2 or earlier is neither passed on nor counted as the start of a frame.
+For a few ring_clk cycles after the release, the core's fields in STATUS and SNAP_START may read as
+0 while their synchronizers refill.
+
+A frame that the reset cuts is lost. When the node enters reset mid-frame, the nodes after it see
+fewer than six bytes and drop them. When it leaves reset mid-frame, it passes on only the tail,
+which the nodes after it drop as short, and it starts no frame of its own on that tail. For
+example, with ``ring_rst_n`` released so that ring edge 3 takes byte d0 of another node's frame,
+the node passes d0 to d3 on and ignores them, and the next frame after an idle cycle is taken
+normally.

@@ -1,0 +1,782 @@
+Rime-ACQ specification
+======================
+
+Rime-ACQ finds the code delay and Doppler of one satellite's GPS L2 CM code at a time. It stores
+a 20 ms snapshot of complex samples from the L2 front-end decimator on its west side, correlates
+the snapshot against the CM replica in an array of ``LANES`` lanes, combines the 2 ms segment
+results differentially and sends the best four candidates east to the tracking-channel manager.
+The block is one flat level, ``rime_acq``, on ASAP7 at 1.023 GHz (977.5 ps), with about 50,000
+standard cells and 14 SRAMs. The chip carries one instance.
+
+The method follows the structure of the L2C signal. The composite code alternates a CM chip and a
+CL chip at 1.023 Mchip/s, and only the CM chips carry data (Receiver Strategies for GPS L2C Signal
+Processing, Section 2.3, and GNSS Signals and Receiver Processes, thesis annexes, Annex A.2). We
+take one sample per composite chip, so a correlation step is one sample, as in the chip-wise
+correlation of Section 5.3 of that thesis. The replica is zero in the CL slots, which removes half
+of the correlation noise (Section 2.5, and the return-to-zero CM code of Section 4.3). The 20 ms CM
+period is correlated in ten segments of 2 ms, and the segment results are combined differentially
+coherently (Section 2.5, Segmented Correlation Processing, and Section 6.2), so a residual carrier
+inside a Doppler bin costs little. The search over cells of delay and Doppler, keeping the
+strongest, is the one of Annex C.7 of the annexes.
+
+
+Operation
+---------
+
+Software on the register ring writes the search set-up and then a command into CONTROL. ACQUIRE
+loads the code, captures a new snapshot and searches it. SEARCH loads the code and searches the
+stored snapshot again with a new set-up, for example for another PRN. ABORT stops whatever runs.
+The registers are listed below. Their fields, the refusal rules and the outcome of every
+collision of requests are in the interface specification (``interface.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - address
+     - register
+     - access
+     - content
+   * - 0
+     - ID
+     - read
+     - block ID and ``LANES``
+   * - 1
+     - CONTROL
+     - write
+     - CLEAR, ACQUIRE, SEARCH, ABORT
+   * - 2
+     - STATUS
+     - read
+     - busy, phase, core ready, snapshot valid, pending, tag, sticky errors
+   * - 3
+     - CODE_INIT
+     - read/write
+     - 27-bit initial state of the CM shift register
+   * - 4
+     - DOP_START
+     - read/write
+     - signed NCO word of bin 0
+   * - 5
+     - DOP_STEP
+     - read/write
+     - signed NCO step from bin to bin
+   * - 6
+     - SEARCH_SIZE
+     - read/write
+     - BIN_COUNT, PASS_FIRST, PASS_COUNT
+   * - 7
+     - SNAP_START
+     - read
+     - index of the snapshot's first sample in the port's sample count
+
+Code load
+~~~~~~~~~
+
+The code generator runs the CM shift register from the initial state in CODE_INIT and writes the
+10,230 chips, 64 to a word, into the code SRAM. A PRN is chosen by writing its initial state from
+IS-GPS-200, Table 3-IIa, so PRNs beyond 37 need no new silicon. ACQUIRE and SEARCH both load the
+code, because a new set-up may name another PRN than the last search did.
+
+Capture
+~~~~~~~
+
+ACQUIRE captures the next 20,460 samples taken at the sample port into the ten snapshot banks.
+Capture and code load start together when the core takes the command, and code load always
+finishes first. Snapshot-valid is cleared when the capture starts and set with the last sample.
+The snapshot tag and SNAP_START change at that moment only. Samples outside a capture are ignored
+but still counted, so SNAP_START tells software which port sample opened the snapshot. At the
+decimator's rate of one sample every 1,000 cycles a capture takes 20.0 ms.
+
+Search
+~~~~~~
+
+For each Doppler bin b from 0 to BIN_COUNT - 1 the search runs PASS_COUNT passes, from pass
+PASS_FIRST upward. Pass p covers the delays p × LANES to p × LANES + LANES - 1 in composite chips,
+one delay per lane. A pass streams all 20,460 samples once, one per cycle, and the next pass
+starts exactly 20,480 cycles later, across bin changes too. One bin in full is
+ceil(20,460 / LANES) passes, which is 160 passes (3.2 ms) at 128 lanes.
+
+Each pass has ten segments of 2,046 samples. At the end of a segment every lane hands its result
+to a shadow register, and the shadows drain east into the combiner while the lanes go on with the
+next segment. The combiner multiplies each segment's result by the conjugate of the previous one
+and sums the products per lane. After segment 9 the metric of every lane goes through the sorter,
+which keeps the best four candidates of the whole search. After every pass the block sends those
+four in a report of four beats, at a fixed offset from the pass's last sample. Busy stays set until
+the last beat of the last pass's report.
+
+As an example, a cold search of ±5 kHz in 250 Hz steps at 128 lanes is BIN_COUNT = 41,
+PASS_FIRST = 0, PASS_COUNT = 160, DOP_START = -20,992,020 and DOP_STEP = 1,049,601. It runs 6,560
+passes in 131.3 ms and sends a report after each of them.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - job
+     - place
+   * - ``rime_acq``
+     - top, port registers, wiring, code SRAM (``u_code_ram``)
+     - whole block
+   * - ``rime_ring_node``
+     - ring protocol, configuration and status registers
+     - north, ``ring_clk``
+   * - ``rime_cdc``
+     - command handshake, set-up copy, status return
+     - north, both clocks
+   * - ``rime_sequencer``
+     - ACQUIRE, SEARCH and ABORT, bin, pass and segment counts
+     - spine
+   * - ``rime_capture``
+     - input register, packing, snapshot writes, sample count
+     - west spine
+   * - ``rime_snapshot``
+     - ten bank wrappers, read address, 8:1 slot and 10:1 bank select
+     - west rows
+   * - ``rime_code_gen``
+     - CM shift register, code SRAM writes
+     - by the code SRAM
+   * - ``rime_code_reader``
+     - code SRAM reads for lane 0 and the preload stream
+     - by the code SRAM
+   * - ``rime_wipeoff``
+     - NCO, carrier table, complex multiply, requantize
+     - spine
+   * - ``rime_broadcast``
+     - group and subgroup registers
+     - lane array
+   * - ``rime_lane``
+     - code and preload registers, accumulators, shadow
+     - lane array
+   * - ``rime_lane_group``
+     - 16 lanes with their clock gates
+     - lane array
+   * - ``rime_combiner``
+     - previous-segment and accumulator SRAMs, products, metric
+     - east
+   * - ``rime_sorter``
+     - best four of a search
+     - east
+   * - ``rime_report``
+     - report beats at a fixed latency
+     - east edge
+
+Kit cells appear only inside the wrappers ``rime_sram_256x64``, ``rime_sram_128x64``,
+``rime_clock_gate``, ``rime_sync`` and ``rime_reset_sync``.
+
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, at 52% starting utilization (synthesized
+cells and macros over the core area). The macros take 8,808 µm² and the cells about 7,000 µm²
+(an estimate until the first synthesis), so the core is about 30,400 µm², or 247 × 123 µm. Data
+flows from west to east.
+
+* Snapshot. Two rows of five banks run along the west halves of the north and south edges, each
+  bank with a routing channel on its pin side. The north row also holds the code SRAM, so six
+  16.72 µm macros take 100.3 µm of the 123 µm west half and leave about 23 µm for channels. The
+  rows are 42 µm deep, which leaves a spine of about 39 µm between them.
+* Spine. The sample input register, packing, read select and wipe-off sit in the spine, fed by
+  the sample pins at the middle of the west edge.
+* Code SRAM. It is placed at the east end of the north row with its pins facing east, toward
+  lane 0.
+* Lane array. The lane groups fill the block from the east end of the spine to the combiner as
+  west-to-east slices, lane 0 at the west end. The code, preload and shadow chains run between
+  neighbouring lanes only.
+* Combiner and sorter. The three 128x64 macros stand in a column against the east edge (64.8 µm
+  tall) with their pins facing west, and the report pins are on the east edge above them. That
+  leaves about 58 µm of edge for 67 report pins.
+* Ring and clocks. The ring node and the ring, clock and reset pins are on the north edge east of
+  the snapshot row. The scan pins are on the south edge.
+
+Both SRAM shapes have every pin on their west side in orientation N. Macros are placed only in N,
+FN, S or FS, so that their M4 pins stay horizontal. Macro placement, pins and the power grid are
+scripts that find their objects by query, using the instance names given under Memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - interface
+     - edge
+     - ports
+     - clock
+   * - samples
+     - west
+     - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
+     - ``clk``
+   * - reports
+     - east
+     - ``rpt_valid``, ``rpt_rank[1:0]``, ``rpt_delay[14:0]``, ``rpt_bin[7:0]``,
+       ``rpt_metric[31:0]``, ``rpt_tag[7:0]``, ``rpt_last``
+     - ``clk``
+   * - register ring
+     - north
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - ``ring_clk``
+   * - clocks and resets
+     - north
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - resets asynchronous
+   * - test
+     - south
+     - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - both, in shift mode
+
+The port timing budgets are in the interface specification.
+
+Power and layers
+~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M7 is the sign-off top layer. M8 and M9 carry the power mesh, with
+followpins on M1 and M2 and straps over the SRAMs down to their M4 supply pins. Static IR drop must
+stay within 2% of the supply on each rail. For that check the SRAMs are taken at full rate as
+1.5 mW for each 256x64 and 1.0 mW for each 128x64 (estimates), 19.5 mW for all 14. LVT is the main
+flavour, and SLVT must stay at or below 25% of cells.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - mode
+     - period
+     - notes
+   * - ``clk``
+     - ``func``
+     - 977.5 ps
+     - core and all SRAMs, 1,000 times the composite chip rate
+   * - ``ring_clk``
+     - ``func``
+     - 20 ns
+     - register ring, asynchronous to ``clk``
+   * - both
+     - ``shift``
+     - 10 ns
+     - scan shift, same ports
+
+Setup uncertainty is 30 ps on ``clk`` and 600 ps on ``ring_clk``, and hold uncertainty is 8 ps on
+both. Setup and hold are signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
+The ring node and the ring half of ``rime_cdc`` run on ``ring_clk``, and everything else on
+``clk``.
+
+Full scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched after synthesis, so the RTL
+leaves ``scan_in`` unread and ties ``scan_out`` to 0. ``scan_en`` is the test enable of every
+``rime_clock_gate``. ``test_mode`` bypasses both reset synchronizers, which stay out of the
+chains. Clock gates (ICG cells behind
+``rime_clock_gate``) sit on each lane group's accumulators, shadows and code chain, and on the
+capture, combiner and wipe-off registers.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset, ``rst_n`` for the core and ``ring_rst_n`` for the ring. Each
+is asserted asynchronously and released through a ``rime_reset_sync`` of two flops
+(``u_rst_sync`` gives ``rst_sync_n``, ``u_ring_rst_sync`` gives ``ring_rst_sync_n``). Every
+other flop has a synchronous active-low reset from one of those two, because ASAP7 has no scan
+flop with an asynchronous reset. When ``rst_n`` rises between clock edges 0 and 1, the
+synchronizer releases at edge 2 and edge 3 is the first at which the core flops act normally. The
+same holds for ``ring_rst_n`` on ``ring_clk``. A reset pulse of any length clears the
+synchronizer at once, so every flop of the domain sees at least two reset edges.
+
+One flop is left without reset on purpose. The ring node's record of the previous cycle's
+``ring_in_valid`` is loaded at every ``ring_clk`` edge, in reset or not, so that a node leaving
+reset in the middle of a frame knows it is inside one.
+
+Some flops behind clock gates need their reset (counters and flags in capture, combiner and the
+lane groups). The enable of every ``rime_clock_gate`` is therefore forced on while the reset of
+its domain is asserted (``enable | ~rst_sync_n``), so those flops see clock edges in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset alone
+     - what it does
+     - what carries on
+   * - core (``rst_n``)
+     - Aborts code load, capture and search, and ends a report burst at once. Clears
+       snapshot-valid, the tag, SNAP_START and the sample counter. Drops ``core_ready``. No sample
+       is taken while it is asserted.
+     - The ring registers keep their values. The ring withdraws a pending command and flags it as
+       dropped when it sees ``core_ready`` low.
+   * - ring (``ring_rst_n``)
+     - Returns the ring registers to their defaults (all 0, errors cleared), withdraws a command
+       that the core has not taken and stops ring traffic through the node
+       (``ring_out_valid`` = 0).
+     - A command already taken and a running search go on, because the core holds its own copy of
+       the set-up. Reports go on.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+A command crosses from the ring to the core as a four-phase request and acknowledge, through
+``rime_sync`` on each side. The set-up registers cross as a bus that is held still while a request
+is pending, because the ring node refuses set-up writes then. The core copies the set-up when it
+takes the request. The core must take or refuse a request within four ``clk`` cycles of
+``cmd_valid`` rising. That keeps the copy well inside one ``ring_clk`` period, before a ring reset
+could zero the set-up registers under a request that the core still sees. Refusals return with the
+acknowledge, and busy, phase, snapshot-valid, tag and SNAP_START return as status.
+
+A core reset can be shorter than one ``ring_clk`` period, so the ring side might never see it.
+``core_ready`` therefore falls with the core reset and stays low until the ring side has
+acknowledged seeing it low. When the ring side sees ``core_ready`` low it withdraws a pending
+request and sets ERR_DROPPED. After its reset the core takes a request only once it has seen the
+request low. A command is thus run once or reported as dropped, never run twice.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 18 14 42
+
+   * - use
+     - count
+     - kit macro
+     - size (µm)
+     - instances
+   * - snapshot banks
+     - 10
+     - ``fakeram_256x64``
+     - 16.72 × 42.0
+     - ``u_snapshot/g_bank[0..9].u_sram``
+   * - code
+     - 1
+     - ``fakeram_256x64``
+     - 16.72 × 42.0
+     - ``u_code_ram``
+   * - previous segment
+     - 2
+     - ``fakeram7_128x64``
+     - 16.72 × 21.6
+     - ``u_combiner/u_prev0``, ``u_combiner/u_prev1``
+   * - accumulator
+     - 1
+     - ``fakeram7_128x64``
+     - 16.72 × 21.6
+     - ``u_combiner/u_accum``
+
+Each instance named above is a wrapper whose macro is ``u_macro`` inside it. The eleven 256x64
+take 7,724.6 µm² and the three 128x64 take 1,083.5 µm².
+
+The block was first planned with the snapshot in five 256x128 macros. The current memory release
+withdraws that shape, so the snapshot is rebanked onto ten 256x64 of the same total capacity
+(163,840 bits for 163,680 bits of samples). A 64-bit word holds eight samples, so each bank
+holds 2,048 samples and a pass reads the banks in turn, with the same 20,480-cycle pass and the
+same latencies as before. The set-up script lists the installed macros without 256x128, and the
+build stops if any file references it. No instance of the shape may appear in the netlist, DEF
+or GDS.
+
+Every SRAM is single-port. A read at an edge with ``ce`` = 1 and ``we`` = 0 gives ``rdata`` in
+the following cycle only, and ``rdata`` is unknown in every other cycle. A write is ``ce`` = 1
+with ``we`` = 1, without a mask. The kit ships no model for ``fakeram7_128x64``, so we keep our
+own models of both shapes in ``tb/models/``, the 256x64 one without the kit model's OR on write.
+Both shapes have only a typical timing view, so their timing carries a 10% derate, and figures
+that rest on them are estimates.
+
+Snapshot packing
+~~~~~~~~~~~~~~~~
+
+A sample is 4-bit I and 4-bit Q in two's complement (-8 to 7), stored as the byte {q[3:0], i[3:0]}.
+Sample n (0 to 20,459) of a snapshot goes to bank n / 2048, word (n mod 2048) / 8, slot n mod 8,
+and slot s is bits 8s+7 to 8s of the word. Capture writes a word when its eighth sample arrives,
+or with sample 20,459. The last word (bank 9, word 253) holds samples 20,456 to 20,459 in slots 0
+to 3 and zeros in slots 4 to 7. Words 254 and 255 of bank 9 are never used.
+
+
+Read pipeline and cycle budgets
+-------------------------------
+
+The active bank is read in every cycle of a pass, eight times at each word address, so each
+sample has its own read. The sequencer's sample index, loaded at t - 1, drives the shared address
+bus to the ten banks directly, so the bus has a cycle of its own. At edge t the active bank and
+the read address register of ``rime_snapshot`` take the address together, and that register
+steers the slot and bank select in the next cycle. From the read address register to the lane
+accumulators there are five cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 38 42
+
+   * - edge
+     - stage
+     - register
+     - work in the cycle before
+   * - t - 1
+     -
+     - sample index in ``rime_sequencer``
+     - count
+   * - t
+     - 1
+     - address latch of the active bank (``ce`` = 1 on that bank only), read address register
+     - shared address bus to the ten banks
+   * - t + 1
+     - 2
+     - sample register
+     - SRAM access, 8:1 slot select beside each bank, 10:1 bank select
+   * - t + 2
+     - 3
+     - wipe-off register (``ws_*``)
+     - carrier table, complex multiply, requantize
+   * - t + 3
+     - 4
+     - group registers, one per lane group
+     - carry east
+   * - t + 4
+     - 5
+     - subgroup registers, one per four lanes
+     - carry to the lanes
+   * - t + 5
+     -
+     - lane accumulators
+     - add or subtract
+
+The segment-first, segment-last, pass-first and pass-last flags travel with the sample through the
+same registers, so no control net fans out to the whole array. The stage-3 registers are the
+boundary between the west side (snapshot, sequencer, wipe-off) and the east side (broadcast,
+lanes, combiner, sorter, report).
+
+Pass schedule
+~~~~~~~~~~~~~
+
+An edge is a rising edge of ``clk``. Let T0 be the edge t of sample 0 of the first pass of a
+search.
+
+* After ACQUIRE, T0 = c_L + 256, where c_L is the edge at which the port input register takes the
+  snapshot's last sample.
+* After SEARCH, T0 is 256 edges after the edge at which the code SRAM takes its last write.
+
+The k-th pass of the search (k = 0, 1, 2 and so on, bins as the outer loop and passes as the inner)
+reads sample n at edge T0 + 20,480k + n. Its last read is at E_k = T0 + 20,480k + 20,459, and the
+20 edges after it are idle, so a pass takes 20,480 cycles (20.02 µs). The bench figure
+``pass_cycles`` is 20,480.
+
+The rank r beat (r = 0 to 3) of the report of pass k is registered at edge E_k + LANES + 21 + r.
+``rpt_last`` therefore rises at E_k + LANES + 24, and the bench figure ``report_latency`` is
+LANES + 24, which is 152 at 128 lanes. On the east side this is ``rpt_last`` registered LANES + 22
+edges after the edge that registers ``ws_pass_last``.
+
+
+Code generator
+--------------
+
+The CM code comes from a 27-bit shift register with the polynomial 1112225171 (octal), as given
+in IS-GPS-200, Section 3.2.1.4. CODE_INIT is loaded as it stands (the table's octal value, bit 0
+the least significant octal bit). Chip j (0 to 10,229) is bit 0 of the state after j shifts. A
+shift takes out = s[0], shifts s right by one and, if out is 1, XORs s with 1112225171 (octal)
+shifted right by one and cut to 27 bits. After 10,229 shifts the state equals the end state of
+IS-GPS-200, Table 3-IIa, which this rule reproduces for PRNs 1 to 5. As an example, PRN 1 starts
+from 742417664 (octal, 0x078A1FB4), gives the chips 0, 0, 1, 0, 1, 0, 1, 1 first and ends in
+552566002 (octal).
+
+Chip j is written to code word j / 64, bit j mod 64. The code takes 160 words, and word 159 holds
+chips 10,176 to 10,229 in bits 0 to 53 with zeros in bits 54 to 63. The generator makes one chip
+a cycle, so a code load takes about 10,230 cycles. Even at one sample a cycle a capture takes
+20,460 cycles, so code load always finishes first.
+
+A code bit of 0 gives the replica value +1 and a bit of 1 gives -1. The composite replica r[m]
+(m = 0 to 20,459) has r[2j] = CM chip j and r[2j + 1] = 0 for the CL slots. In the lanes a
+replica value is two bits {zero, sign}, where zero = 1 means 0, and otherwise sign = 0 means +1
+and sign = 1 means -1.
+
+
+Code and preload chains
+-----------------------
+
+Lane k of pass p multiplies sample n by r[(n - pL - k) mod 20,460], where L is LANES. The code
+reader feeds lane 0 one replica value per sample (``ws_code``, equal to r[(n - pL) mod 20,460]),
+and lane k takes lane k - 1's value in every sample cycle, so lane k sees lane 0's value k cycles
+late. This only works once the chain has filled, so at sample 0 of pass p lane k must already hold
+r[(-pL - k) mod 20,460]. These are the L values before lane 0's first value, not those that lane 0
+took at the end of the previous pass.
+
+A second read pointer, running L - 1 positions behind the lane-0 pointer, fills a preload chain
+with exactly L values (``pre_valid``, ``pre_code``), r[(-pL - (L - 1)) mod 20,460] first and
+r[(-pL) mod 20,460] last. The preload chain shifts from lane 0 toward lane L - 1 and is copied
+into the code chain in parallel on sample 0. The preload values of a pass are all presented after
+the previous pass's ``ws_pass_first`` cycle and before the pass's own, not necessarily on
+consecutive cycles. The east side delays the preload stream exactly as it delays the sample and
+its flags, so the copy on sample 0 takes the values of its own pass only. The first pass of a
+search gets the same fill in the 256 cycles before T0. Both pointers wrap at 20,460 and share the
+single-port code SRAM, and each needs one word every 128 cycles.
+
+As an example, at 128 lanes pass 1 needs r[20,332] in lane 0 and r[20,205] in lane 127 at sample
+0, and its preload stream runs r[20,205], r[20,206] and so on up to r[20,332].
+
+
+NCO and carrier wipe-off
+------------------------
+
+Bin b (0 to BIN_COUNT - 1) has the frequency word f_b = (DOP_START + b × DOP_STEP) mod 2^32. The
+phase of sample n of a pass is (n × f_b) mod 2^32, restarting at 0 with every pass, and the
+carrier table index is k = phase[31:28]. A word f stands for f × 1.023 MHz / 2^32 (signed), so
+250 Hz is 1,049,601.
+
+The table holds C[k] = round(7 cos(2πk / 16)) and S[k] = round(7 sin(2πk / 16)), each 4-bit
+signed. Halves would round away from zero, but none occur (the nearest values are 2.68, 4.95 and
+6.47).
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - C
+     - 7
+     - 6
+     - 5
+     - 3
+     - 0
+     - -3
+     - -5
+     - -6
+     - -7
+     - -6
+     - -5
+     - -3
+     - 0
+     - 3
+     - 5
+     - 6
+   * - S
+     - 0
+     - 3
+     - 5
+     - 6
+     - 7
+     - 6
+     - 5
+     - 3
+     - 0
+     - -3
+     - -5
+     - -6
+     - -7
+     - -6
+     - -5
+     - -3
+
+The sample is multiplied by exp(-j phase), I1 = I × C + Q × S and Q1 = Q × C - I × S, and
+requantized to 4 bits as I2 = sat4((I1 + 4) >>> 3) and Q2 = sat4((Q1 + 4) >>> 3). Here >>> is an
+arithmetic shift (floor) and sat4 clamps to -8..7. The products stay within ±80, so the shift
+leaves at most ±10 and the clamp only trims the largest. For example, I = 3, Q = -2 at k = 2
+gives I1 = 5 and Q1 = -25, so I2 = 1 and Q2 = -3.
+
+
+Lanes and segments
+------------------
+
+Segment m (0 to 9) covers samples 2,046m to 2,046m + 2,045. Over segment m lane k forms
+
+  S_m = sum of x[n] × r[(n - d) mod 20,460],  d = pL + k,
+
+where x is the wiped-off sample (I2, Q2). The replica value only selects add, subtract or hold, so
+the accumulate is a 14-bit add in a one-cycle loop, separately for I and Q. A segment has 1,023
+non-zero replica values and each product is at most 8 in size, so the I and Q parts of S_m stay
+within ±8,184 and fit 14 bits signed.
+
+A lane holds a code register and a preload register (2 bits each), I and Q accumulators and a
+28-bit shadow, 60 flops in all. On the last sample of a segment every lane writes its finished sum
+into its shadow, and on the first sample of the next it restarts from that sample's product.
+The shadows then shift one lane per drain step from lane 0 toward lane L - 1, so the combiner takes
+lane L - 1 first and lane 0 last. Lanes come 16 to a ``rime_lane_group``, six, seven or eight
+groups, each with its own clock gates. The group and subgroup registers of ``rime_broadcast`` are
+duplicates by design, and synthesis must keep them.
+
+
+Combiner
+--------
+
+For each lane the combiner forms D = sum over m = 1 to 9 of S_m × conj(S_{m-1}), with
+
+  Re D += I_m × I_{m-1} + Q_m × Q_{m-1},  Im D += Q_m × I_{m-1} - I_m × Q_{m-1},
+
+each 32 bits signed. A product part is at most 2 × 8,184² in size, so the sum of nine stays
+within 1,205,601,408, a factor of 1.78 below the 32-bit limit of 2,147,483,647.
+
+S_{m-1} is kept in the two previous-segment SRAMs in turn (S_m in ``u_prev0`` for even m and in
+``u_prev1`` for odd m), and the running sum in ``u_accum``. Each holds one 64-bit word per lane
+at the lane's index, which limits LANES to 128. The accumulator SRAM is single-port, so a
+read-modify-write of one lane takes two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 28 20
+
+   * - segment
+     - ``u_prev0``
+     - ``u_prev1``
+     - ``u_accum``
+     - drain rate
+   * - 0
+     - write S_0
+     -
+     -
+     - one lane a cycle
+   * - 1
+     - read S_0
+     - write S_1
+     - write the first product
+     - one lane a cycle
+   * - 2, 4, 6, 8
+     - write S_m
+     - read S_{m-1}
+     - read, add, write
+     - one lane every two cycles
+   * - 3, 5, 7
+     - read S_{m-1}
+     - write S_m
+     - read, add, write
+     - one lane every two cycles
+   * - 9
+     - read S_8
+     -
+     - read, add the last product, pass on
+     - one lane a cycle
+
+A drain therefore takes L or 2L cycles (256 at 128 lanes) against the 2,046 cycles to the next
+segment end. The segment-9 drain runs through the 20 idle cycles into the next pass's segment 0,
+which writes ``u_prev0`` only at its own end, 2,046 samples later.
+
+The sequencer has moved on to the next pass by the time the segment-9 results reach the sorter.
+The pass's delay base (``pass_base``, p × L) and bin (``pass_bin``) are therefore latched into the
+combiner when the segment-9 results load into the shadows, using the pass-last flag that travels
+with the sample.
+
+
+Metric and sorter
+-----------------
+
+The metric of a lane is ``|Re D| + |Im D|``. It is at most 2,411,202,816, which fits 32 bits
+unsigned. Lanes whose delay d = pL + k is 20,460 or more (the tail of pass ceil(20,460 / L) - 1)
+are not sorted.
+
+The sorter keeps four slots, each with a valid bit, cleared when a search is taken. It takes one
+candidate a cycle, which the segment-9 drain needs. Candidates are ordered by metric (larger
+first), then by bin (smaller first), then by delay (smaller first). Bin and delay together are
+unique within a search, so the order is total and does not depend on the drain order. An empty
+slot loses to any candidate, a candidate with metric 0 included.
+
+
+Reports
+-------
+
+After every pass the sorter's four slots leave in four beats on consecutive cycles, rank 0 to 3,
+at the edges given under Pass schedule. Each beat carries the slot's delay d, bin index b and
+metric, the tag of the snapshot being searched, and ``rpt_last`` on rank 3. The interface
+specification gives the beat format, the encoding of an empty slot and the timing as seen from the
+sample port. The report is the best of the whole search so far, so the last pass's report is the
+search result.
+
+The fixed latency leaves the east side a clear budget. The last sample of pass k reaches the lane
+accumulators at E_k + 5, and the rank 0 beat at E_k + L + 21 shows the sorter as it stands after
+edge E_k + L + 20. Of the L + 15 cycles in between, the segment-9 drain takes L, which leaves 15
+cycles for the shadow load, the combiner's SRAM read, product and sum, the metric and the last
+sorter insertion. A report that is ready earlier is held to this edge, so the offset is the same
+for every pass.
+
+
+Sizing
+------
+
+``LANES`` is the one sizing parameter. It must be 96, 112 or 128, and the ID register reports it.
+More lanes would need a 15th SRAM, because each combiner SRAM holds one word a lane in its 128
+words and the accumulator needs its full 32-bit parts. ``LANES`` is set once, after the first
+synthesis, to the value whose synthesized cell count comes nearest 50,000. If 128 lanes still
+lands well below, the planned size is corrected here and no logic is added to reach it.
+
+.. note::
+
+   The value of ``LANES`` chosen after the first synthesis, and the synthesized cell count it
+   gave, are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - lane groups
+     - passes per bin
+     - time per bin
+     - unsorted lanes in the last pass
+     - report latency
+   * - 96
+     - 6
+     - 214
+     - 4.28 ms
+     - 84
+     - 120
+   * - 112
+     - 7
+     - 183
+     - 3.66 ms
+     - 36
+     - 136
+   * - 128
+     - 8
+     - 160
+     - 3.20 ms
+     - 20
+     - 152
+
+
+Budgets
+-------
+
+The ranges of the sums are derived in their sections above, and the floorplan sizes under
+Floorplan. The remaining budgets are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - item
+     - budget
+     - notes
+   * - cells
+     - about 50,000 synthesized at 128 lanes
+     - estimate until the first synthesis
+   * - added in layout
+     - about 7,500 cells, counted separately
+     - hold buffers on about 1,030 SRAM inputs (50 ps hold), scan hold repair, clock tree
+   * - flops
+     - about 9,200 at 128 lanes
+     - 60 in each lane
+   * - read path
+     - SRAM access, 8:1 and 10:1 select in one cycle of 977.5 ps
+     - about 620 ps at SS, an estimate on the typical-only SRAM view
+   * - broadcast
+     - one register per hop
+     - about 100 ps for a 150 µm hop (estimate)
+   * - accumulate
+     - 14-bit add with operand select in one cycle
+     - one-cycle loop in every lane
+   * - east side after the last sample
+     - L + 15 cycles to a final sorter
+     - the drain takes L of them
