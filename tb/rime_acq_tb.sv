@@ -1,0 +1,1644 @@
+// Self-checking top-level testbench of rime_acq, one scenario per +test=NAME
+`timescale 1ns/1ps
+
+module rime_acq_tb;
+
+    // Protocol and timing
+    localparam logic [7:0]  NODE_ID = 8'h2C;
+    localparam logic [15:0] BLOCK_ID = 16'h4C32;
+    localparam int SNAPSHOT_SAMPLES = 20460;
+    localparam int PASS_CYCLES = 20480;
+    localparam int START_WAIT = 256;
+    localparam int REPORT_OFFSET = 21;
+    localparam real RING_PERIOD = 20.0;
+    localparam real RING_ORIGIN = 7.313;
+    localparam int MAX_BEATS = 1024;
+    localparam int MAX_BURSTS = 256;
+    localparam int MAX_SETUP_WORDS = 16;
+
+    // Registers
+    localparam logic [6:0] REG_ID = 7'd0;
+    localparam logic [6:0] REG_CONTROL = 7'd1;
+    localparam logic [6:0] REG_STATUS = 7'd2;
+    localparam logic [6:0] REG_CODE_INIT = 7'd3;
+    localparam logic [6:0] REG_DOP_START = 7'd4;
+    localparam logic [6:0] REG_DOP_STEP = 7'd5;
+    localparam logic [6:0] REG_SEARCH_SIZE = 7'd6;
+    localparam logic [6:0] REG_SNAP_START = 7'd7;
+
+    localparam logic [31:0] CMD_CLEAR = 32'd0;
+    localparam logic [31:0] CMD_ACQUIRE = 32'd1;
+    localparam logic [31:0] CMD_SEARCH = 32'd2;
+    localparam logic [31:0] CMD_ABORT = 32'd3;
+
+    // Sticky errors, STATUS[21:16]
+    localparam int ERR_BUSY = 0;
+    localparam int ERR_NO_SNAPSHOT = 1;
+    localparam int ERR_SIZE = 2;
+    localparam int ERR_PENDING = 3;
+    localparam int ERR_NOT_READY = 4;
+    localparam int ERR_DROPPED = 5;
+
+    localparam int PHASE_IDLE = 0;
+    localparam int PHASE_CAPTURE = 1;
+    localparam int PHASE_CODE_LOAD = 2;
+    localparam int PHASE_SEARCH = 3;
+    localparam int ANY = -1;
+
+    // Ports
+    logic        clk;
+    logic        rst_n;
+    logic        ring_clk;
+    logic        ring_rst_n;
+    logic        smp_valid;
+    logic [3:0]  smp_i;
+    logic [3:0]  smp_q;
+    logic        rpt_valid;
+    logic [1:0]  rpt_rank;
+    logic [14:0] rpt_delay;
+    logic [7:0]  rpt_bin;
+    logic [31:0] rpt_metric;
+    logic [7:0]  rpt_tag;
+    logic        rpt_last;
+    logic        ring_in_valid;
+    logic [7:0]  ring_in_data;
+    logic        ring_out_valid;
+    logic [7:0]  ring_out_data;
+    logic        scan_en;
+    logic        test_mode;
+    logic [16:0] scan_in;
+    logic [16:0] scan_out;
+
+    rime_acq dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .smp_valid      (smp_valid),
+        .smp_i          (smp_i),
+        .smp_q          (smp_q),
+        .rpt_valid      (rpt_valid),
+        .rpt_rank       (rpt_rank),
+        .rpt_delay      (rpt_delay),
+        .rpt_bin        (rpt_bin),
+        .rpt_metric     (rpt_metric),
+        .rpt_tag        (rpt_tag),
+        .rpt_last       (rpt_last),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // Bench state
+    string  test_name = "";
+    string  stage = "start";
+    int     error_count = 0;
+    real    watchdog_ns = 3.0e6;
+    int     lanes = 0;
+    int     max_passes = 0;
+    int     vector_lanes = 0;
+    longint cycle = 0;
+    longint ring_cycle = 0;
+    real    clk_period = 0.9775;
+    real    clk_origin_time = 0.0;
+    longint clk_origin_cycle = 1;
+    bit     clk_hold = 1'b0;
+    logic   sample_tick = 1'b0;
+    logic   ring_tick = 1'b0;
+    bit     core_checks_on = 1'b0;
+    bit     ring_checks_on = 1'b0;
+
+    // Check counts for the summary lines
+    int status_checks = 0;
+    int register_checks = 0;
+    int ring_bytes_checked = 0;
+    int idle_cycles_checked = 0;
+
+    // Failure report
+    function automatic void fail(string message);
+        error_count++;
+        $display("BENCH FAIL %s: %s (cycle %0d, %0.3f ns)", stage, message, cycle, $realtime);
+        if (error_count >= 25) begin
+            $fatal(1, "BENCH FAIL %0d failures, stopping", error_count);
+        end
+    endfunction
+
+    // Core clock, edges placed on an exact grid so that +period_ns holds over long runs
+    initial begin : core_clock
+        real next_time;
+        clk = 1'b0;
+        if ($value$plusargs("period_ns=%f", clk_period)) begin
+            $display("clk period %0.4f ns", clk_period);
+        end
+        clk_origin_cycle = 1;
+        clk_origin_time = 0.5 * clk_period;
+        forever begin
+            next_time = clk_origin_time + real'(cycle + 1 - clk_origin_cycle) * clk_period;
+            if (next_time > $realtime) #(next_time - $realtime);
+            if (clk_hold) begin
+                wait (!clk_hold);
+                clk_origin_cycle = cycle + 1;
+                clk_origin_time = $realtime + 0.5 * clk_period;
+                #(0.5 * clk_period);
+            end
+            cycle = cycle + 1;
+            clk = 1'b1;
+            #(0.1 * clk_period) sample_tick = 1'b1;
+            next_time = clk_origin_time + (real'(cycle - clk_origin_cycle) + 0.5) * clk_period;
+            if (next_time > $realtime) #(next_time - $realtime);
+            clk = 1'b0;
+            sample_tick = 1'b0;
+        end
+    end
+
+    // Ring clock, 20 ns with an odd phase against clk
+    initial begin : ring_clock
+        real next_time;
+        ring_clk = 1'b0;
+        forever begin
+            next_time = RING_ORIGIN + real'(ring_cycle) * RING_PERIOD;
+            if (next_time > $realtime) #(next_time - $realtime);
+            ring_cycle = ring_cycle + 1;
+            ring_clk = 1'b1;
+            #1.0 ring_tick = 1'b1;
+            next_time = RING_ORIGIN + (real'(ring_cycle - 1) + 0.5) * RING_PERIOD;
+            if (next_time > $realtime) #(next_time - $realtime);
+            ring_clk = 1'b0;
+            ring_tick = 1'b0;
+        end
+    end
+
+    function automatic real ring_edge_time(longint edge_index);
+        return RING_ORIGIN + real'(edge_index - 1) * RING_PERIOD;
+    endfunction
+
+    // Position of a time on the clk edge grid (edge numbers, fractional)
+    function automatic real clk_coordinate(real time_ns);
+        return real'(clk_origin_cycle) + (time_ns - clk_origin_time) / clk_period;
+    endfunction
+
+    function automatic real clk_time(real coordinate);
+        return clk_origin_time + (coordinate - real'(clk_origin_cycle)) * clk_period;
+    endfunction
+
+    // Watchdog
+    initial begin : watchdog
+        forever begin
+            #1000.0;
+            if ($realtime > watchdog_ns) begin
+                $display("BENCH FAIL watchdog: test %s stuck in '%s' at cycle %0d", test_name, stage, cycle);
+                $fatal(1, "BENCH FAIL watchdog");
+            end
+        end
+    end
+
+    task automatic arm_watchdog(longint cycles);
+        watchdog_ns = $realtime + real'(cycles) * clk_period + 2.0e5;
+    endtask
+
+    // Reset synchronizer models: the first edge at which logic acts is the third after release
+    logic [1:0] core_sync_model = 2'b00;
+    logic [1:0] ring_sync_model = 2'b00;
+    logic       ring_normal = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_sync_model <= 2'b00;
+        end else begin
+            core_sync_model <= {core_sync_model[0], 1'b1};
+        end
+    end
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            ring_sync_model <= 2'b00;
+        end else begin
+            ring_sync_model <= {ring_sync_model[0], 1'b1};
+        end
+    end
+
+    // test_mode hands the reset ports straight to the logic
+    wire core_release = test_mode ? rst_n : core_sync_model[1];
+    wire ring_release = test_mode ? ring_rst_n : ring_sync_model[1];
+
+    always @(posedge ring_clk) begin
+        ring_normal <= ring_release;
+    end
+
+    // Samples taken at the port since core reset, as SNAP_START counts them
+    longint port_count = 0;
+
+    always @(posedge clk) begin
+        if (!core_release) begin
+            port_count <= 0;
+        end else if (smp_valid) begin
+            port_count <= port_count + 1;
+        end
+    end
+
+    // Vectors
+    logic [8:0]  sample_words [0:SNAPSHOT_SAMPLES-1];
+    logic [8:0]  other_samples [0:SNAPSHOT_SAMPLES-1];
+    logic [32:0] setup_words [0:MAX_SETUP_WORDS-1];
+    logic [72:0] beat_words [0:MAX_BEATS-1];
+
+    function automatic bit file_exists(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    // Loads NAME's set-up at setup_base and its beats at beat_base; samples go to sample_words or other_samples
+    task automatic load_case(string name, int setup_base, int beat_base, bit into_other, output int beat_count);
+        string base;
+        int words;
+        base = {"tb/vectors/", name};
+        if (!file_exists({base, ".samples.hex"}) || !file_exists({base, ".setup.hex"}) || !file_exists({base, ".expect.hex"})) begin
+            $display("BENCH FAIL vectors of case %s are missing in tb/vectors", name);
+            $fatal(1, "BENCH FAIL missing vectors");
+        end
+        if (into_other) begin
+            for (int n = 0; n < SNAPSHOT_SAMPLES; n++) other_samples[n] = 9'h100;
+            $readmemh({base, ".samples.hex"}, other_samples);
+        end else begin
+            for (int n = 0; n < SNAPSHOT_SAMPLES; n++) sample_words[n] = 9'h100;
+            $readmemh({base, ".samples.hex"}, sample_words);
+        end
+        // Words that the files leave alone keep bit 32 or bit 72 set, which no vector has
+        for (int n = setup_base; n < MAX_SETUP_WORDS; n++) setup_words[n] = {1'b1, 32'h0};
+        for (int n = beat_base; n < MAX_BEATS; n++) beat_words[n] = {1'b1, 72'h0};
+        $readmemh({base, ".setup.hex"}, setup_words, setup_base);
+        $readmemh({base, ".expect.hex"}, beat_words, beat_base);
+        for (int n = 0; n < SNAPSHOT_SAMPLES; n++) begin
+            if ((into_other ? other_samples[n][8] : sample_words[n][8]) !== 1'b0) begin
+                $display("BENCH FAIL %s.samples.hex holds fewer than %0d samples", name, SNAPSHOT_SAMPLES);
+                $fatal(1, "BENCH FAIL short vectors");
+            end
+        end
+        words = 0;
+        while (setup_base + words < MAX_SETUP_WORDS && setup_words[setup_base + words][32] == 1'b0) words++;
+        if (words < 5) begin
+            $display("BENCH FAIL %s.setup.hex holds %0d words, expected 5", name, words);
+            $fatal(1, "BENCH FAIL short vectors");
+        end
+        beat_count = 0;
+        while (beat_base + beat_count < MAX_BEATS && beat_words[beat_base + beat_count][72] == 1'b0) beat_count++;
+        for (int n = 0; n < beat_count; n++) begin
+            if (beat_words[beat_base + n][7:0] != 8'(n % 4) || beat_words[beat_base + n][55] != 1'b0) begin
+                fail($sformatf("%s.expect.hex beat %0d is malformed (%h)", name, n, beat_words[beat_base + n][71:0]));
+            end
+        end
+        vector_lanes = int'(setup_words[setup_base + 4][31:0]);
+        $display("vectors %s: %0d beats, LANES %0d, search size 0x%06h", name, beat_count, vector_lanes, setup_words[setup_base + 3][23:0]);
+    endtask
+
+    // Tags in the vectors follow the bench's own count of snapshots
+    function automatic void check_vector_tags(int beat_base, int beat_count, logic [7:0] tag);
+        for (int n = 0; n < beat_count; n++) begin
+            if (beat_words[beat_base + n][71:64] != tag) begin
+                fail($sformatf("vector beat %0d carries tag %0d, the run makes tag %0d", n, beat_words[beat_base + n][71:64], tag));
+                return;
+            end
+        end
+    endfunction
+
+    function automatic logic [7:0] junk_value(longint n);
+        logic [15:0] mixed;
+        mixed = 16'(n * 40503 + 7);
+        return mixed[13:6] ^ mixed[7:0];
+    endfunction
+
+    // Sample port drive, on falling edges
+    task automatic put_sample(bit valid, logic [7:0] value);
+        @(negedge clk);
+        smp_valid = valid;
+        {smp_q, smp_i} = valid ? value : 8'h96;
+    endtask
+
+    task automatic wait_cycle(longint target);
+        while (cycle < target) @(posedge clk);
+    endtask
+
+    // Snapshot samples one per cycle, with an optional gap before sample gap_at; returns the edge of the last one
+    task automatic feed_snapshot(int gap_at, int gap_length, output longint last_edge);
+        for (int n = 0; n < SNAPSHOT_SAMPLES; n++) begin
+            if (n == gap_at) begin
+                repeat (gap_length) put_sample(1'b0, 8'h00);
+            end
+            put_sample(1'b1, sample_words[n][7:0]);
+        end
+        put_sample(1'b0, 8'h00);
+        last_edge = cycle;
+    endtask
+
+    task automatic feed_junk(int count, int spacing);
+        for (int n = 0; n < count; n++) begin
+            put_sample(1'b1, junk_value(n + 1000));
+            repeat (spacing - 1) put_sample(1'b0, 8'h00);
+        end
+        put_sample(1'b0, 8'h00);
+    endtask
+
+    task automatic feed_junk_until(longint end_cycle, int spacing);
+        longint n;
+        n = 0;
+        while (cycle < end_cycle) begin
+            put_sample(1'b1, junk_value(n + 5000));
+            repeat (spacing - 1) put_sample(1'b0, 8'h00);
+            n++;
+        end
+        put_sample(1'b0, 8'h00);
+    endtask
+
+    // Continuous stream, one sample a cycle until stream_stop
+    bit     stream_stop = 1'b0;
+    longint stream_first_edge = 0;
+    longint stream_first_count = 0;
+
+    task automatic stream_samples();
+        longint n;
+        n = 0;
+        @(negedge clk);
+        stream_first_edge = cycle + 1;
+        stream_first_count = port_count;
+        while (!stream_stop) begin
+            smp_valid = 1'b1;
+            {smp_q, smp_i} = junk_value(n);
+            n++;
+            @(negedge clk);
+        end
+        smp_valid = 1'b0;
+    endtask
+
+    // Core reset, asserted and released on falling edges of clk
+    task automatic core_reset_assert();
+        @(negedge clk);
+        rst_n = 1'b0;
+        snap_valid_model = 1'b0;
+        tag_model = 8'd0;
+        snap_start_model = 0;
+    endtask
+
+    // Releases the core reset and drives a sample in every cycle from the release on, stream_count in all
+    task automatic core_reset_release(int stream_count);
+        @(negedge clk);
+        rst_n = 1'b1;
+        for (int n = 0; n < stream_count; n++) begin
+            smp_valid = 1'b1;
+            {smp_q, smp_i} = junk_value(n + 300);
+            @(negedge clk);
+        end
+        smp_valid = 1'b0;
+    endtask
+
+    // Report expectations: one entry per burst of four beats
+    localparam int BURST_EXACT = 0;
+    localparam int BURST_WINDOW = 1;
+    localparam int BURST_FOLLOW = 2;
+
+    longint     burst_cycle [0:MAX_BURSTS-1];
+    longint     burst_low [0:MAX_BURSTS-1];
+    longint     burst_high [0:MAX_BURSTS-1];
+    int         burst_mode [0:MAX_BURSTS-1];
+    bit         burst_optional [0:MAX_BURSTS-1];
+    int         burst_beat [0:MAX_BURSTS-1];
+    logic [7:0] burst_tag [0:MAX_BURSTS-1];
+    longint     burst_seen [0:MAX_BURSTS-1];
+    longint     burst_last_seen [0:MAX_BURSTS-1];
+    int         burst_count = 0;
+    int         burst_head = 0;
+    int         beat_position = 0;
+    bit         burst_unexpected = 1'b0;
+    int         beats_checked = 0;
+
+    function automatic void expect_burst(int mode, longint at, longint high, bit optional, int beat, logic [7:0] tag);
+        if (burst_count >= MAX_BURSTS) begin
+            fail("too many expected bursts");
+            return;
+        end
+        burst_mode[burst_count] = mode;
+        burst_cycle[burst_count] = (mode == BURST_EXACT) ? at : -1;
+        burst_low[burst_count] = at;
+        burst_high[burst_count] = high;
+        burst_optional[burst_count] = optional;
+        burst_beat[burst_count] = beat;
+        burst_tag[burst_count] = tag;
+        burst_seen[burst_count] = -1;
+        burst_last_seen[burst_count] = -1;
+        burst_count++;
+    endfunction
+
+    function automatic void resolve_burst(int index);
+        if (burst_mode[index] == BURST_FOLLOW && burst_cycle[index] < 0 && index > 0 && burst_seen[index - 1] >= 0) begin
+            burst_cycle[index] = burst_seen[index - 1] + PASS_CYCLES;
+        end
+    endfunction
+
+    function automatic void compare_beat(int index, int rank);
+        logic [71:0] word;
+        logic [14:0] delay;
+        logic [7:0]  bin;
+        logic [31:0] metric;
+        word = beat_words[burst_beat[index] + rank][71:0];
+        delay = word[54:40];
+        bin = word[63:56];
+        metric = word[39:8];
+        if (rpt_rank !== 2'(rank) || rpt_last !== (rank == 3) || rpt_tag !== burst_tag[index]
+            || rpt_delay !== delay || rpt_bin !== bin || rpt_metric !== metric) begin
+            fail($sformatf("report burst %0d rank %0d: seen rank %0d last %0d delay %0d bin %0d metric %0d tag %0d, expected rank %0d last %0d delay %0d bin %0d metric %0d tag %0d",
+                           index, rank, rpt_rank, rpt_last, rpt_delay, rpt_bin, rpt_metric, rpt_tag,
+                           rank, rank == 3, delay, bin, metric, burst_tag[index]));
+        end
+        beats_checked++;
+    endfunction
+
+    function automatic void report_monitor();
+        if (rpt_valid !== 1'b1) begin
+            if (rpt_valid !== 1'b0 || rpt_rank !== 2'd0 || rpt_delay !== 15'd0 || rpt_bin !== 8'd0 || rpt_metric !== 32'd0 || rpt_tag !== 8'd0 || rpt_last !== 1'b0) begin
+                fail($sformatf("rpt_ fields not 0 while rpt_valid is 0: valid %b rank %0d delay %0d bin %0d metric %0d tag %0d last %b",
+                               rpt_valid, rpt_rank, rpt_delay, rpt_bin, rpt_metric, rpt_tag, rpt_last));
+            end
+            idle_cycles_checked++;
+            if (beat_position != 0) begin
+                fail($sformatf("report burst cut after %0d beats", beat_position));
+                if (!burst_unexpected) burst_head++;
+                beat_position = 0;
+            end
+            if (burst_head < burst_count) begin
+                resolve_burst(burst_head);
+                if (burst_mode[burst_head] == BURST_WINDOW) begin
+                    if (cycle > burst_high[burst_head]) begin
+                        fail($sformatf("no report burst %0d by cycle %0d", burst_head, burst_high[burst_head]));
+                        burst_head++;
+                    end
+                end else if (burst_cycle[burst_head] >= 0 && cycle >= burst_cycle[burst_head]) begin
+                    if (!burst_optional[burst_head]) begin
+                        fail($sformatf("report burst %0d missing, rank 0 expected at cycle %0d", burst_head, burst_cycle[burst_head]));
+                    end
+                    burst_head++;
+                end
+            end
+        end else begin
+            if (beat_position == 0) begin
+                burst_unexpected = 1'b0;
+                if (burst_head >= burst_count) begin
+                    fail($sformatf("unexpected report burst: rank %0d delay %0d bin %0d metric %0d tag %0d", rpt_rank, rpt_delay, rpt_bin, rpt_metric, rpt_tag));
+                    burst_unexpected = 1'b1;
+                end else begin
+                    resolve_burst(burst_head);
+                    if (burst_mode[burst_head] == BURST_WINDOW) begin
+                        if (cycle < burst_low[burst_head] || cycle > burst_high[burst_head]) begin
+                            fail($sformatf("report burst %0d at cycle %0d, outside %0d to %0d", burst_head, cycle, burst_low[burst_head], burst_high[burst_head]));
+                        end
+                    end else if (cycle != burst_cycle[burst_head]) begin
+                        fail($sformatf("report burst %0d starts at cycle %0d, expected %0d", burst_head, cycle, burst_cycle[burst_head]));
+                    end
+                    burst_seen[burst_head] = cycle;
+                end
+            end
+            if (!burst_unexpected) compare_beat(burst_head, beat_position);
+            beat_position++;
+            if (beat_position == 4) begin
+                if (!burst_unexpected) begin
+                    burst_last_seen[burst_head] = cycle;
+                    burst_head++;
+                end
+                beat_position = 0;
+            end
+        end
+    endfunction
+
+    always @(posedge sample_tick) begin
+        if (core_checks_on) report_monitor();
+    end
+
+    task automatic wait_bursts_done();
+        while (burst_head < burst_count || beat_position != 0) @(posedge clk);
+    endtask
+
+    // Ring drive: bytes change on falling edges of ring_clk; ring_kind tells the monitor what leaves the node
+    logic [7:0] frame_bytes [0:15];
+    int         frame_kinds [0:15];
+    logic [2:0] ring_kind = 3'd0;
+    logic [7:0] read_bytes [0:3];
+    longint     last_frame_edge = 0;
+    longint     write_edge = 0;
+    real        write_time = 0.0;
+
+    task automatic ring_next();
+        @(negedge ring_clk);
+    endtask
+
+    function automatic void ring_put(bit valid, logic [7:0] data, int kind);
+        ring_in_valid = valid;
+        ring_in_data = valid ? data : (8'h5A ^ 8'(ring_cycle));
+        ring_kind = 3'(kind);
+    endfunction
+
+    // Sends count consecutive valid bytes of frame_bytes; byte 0 goes out at the falling edge where ring_cycle == start
+    task automatic ring_send(int count, longint start, bit idle_after);
+        ring_next();
+        if (start >= 0) begin
+            if (ring_cycle > start) fail($sformatf("ring frame planned for ring cycle %0d, now %0d", start, ring_cycle));
+            while (ring_cycle < start) ring_next();
+        end
+        for (int n = 0; n < count; n++) begin
+            if (n > 0) ring_next();
+            ring_put(1'b1, frame_bytes[n], frame_kinds[n]);
+        end
+        last_frame_edge = ring_cycle + 1;
+        if (idle_after) begin
+            ring_next();
+            ring_put(1'b0, 8'h00, 0);
+        end
+    endtask
+
+    task automatic ring_idle(int count);
+        repeat (count) begin
+            ring_next();
+            ring_put(1'b0, 8'h00, 0);
+        end
+    endtask
+
+    function automatic void frame_header(logic [7:0] node, logic [7:0] command, logic [31:0] data);
+        frame_bytes[0] = node;
+        frame_bytes[1] = command;
+        for (int n = 0; n < 4; n++) frame_bytes[2 + n] = data[8 * n +: 8];
+        for (int n = 0; n < 16; n++) frame_kinds[n] = 0;
+    endfunction
+
+    // d3 of the write is taken at ring edge d3_edge, or as soon as possible when d3_edge < 0
+    task automatic ring_write_at(logic [6:0] address, logic [31:0] data, longint d3_edge);
+        frame_header(NODE_ID, {1'b1, address}, data);
+        ring_send(6, d3_edge < 0 ? -1 : d3_edge - 6, 1'b1);
+        write_edge = last_frame_edge;
+        write_time = ring_edge_time(last_frame_edge);
+    endtask
+
+    task automatic ring_write(logic [6:0] address, logic [31:0] data);
+        ring_write_at(address, data, -1);
+    endtask
+
+    task automatic ring_read(logic [6:0] address, output logic [31:0] data);
+        frame_header(NODE_ID, {1'b0, address}, 32'h3CA5_69F0);
+        for (int n = 0; n < 4; n++) frame_kinds[2 + n] = n + 1;
+        ring_send(6, -1, 1'b1);
+        data = {read_bytes[3], read_bytes[2], read_bytes[1], read_bytes[0]};
+    endtask
+
+    // Ring output: one cycle behind the input, data bytes of our reads replaced, quiet in ring reset
+    always @(posedge ring_tick) begin
+        if (ring_checks_on) begin
+            if (!ring_normal) begin
+                if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00) begin
+                    fail($sformatf("ring_out not quiet in ring reset: valid %b data %h", ring_out_valid, ring_out_data));
+                end
+            end else if (ring_kind != 3'd0) begin
+                if (ring_out_valid !== 1'b1) fail("read data byte left the node without ring_out_valid");
+                read_bytes[ring_kind - 1] = ring_out_data;
+            end else begin
+                if (ring_out_valid !== ring_in_valid || ring_out_data !== (ring_in_valid ? ring_in_data : 8'h00)) begin
+                    fail($sformatf("ring_out valid %b data %h, expected valid %b data %h from the cycle before",
+                                   ring_out_valid, ring_out_data, ring_in_valid, ring_in_valid ? ring_in_data : 8'h00));
+                end
+            end
+            ring_bytes_checked++;
+        end
+    end
+
+    // Register model
+    logic [31:0] register_model [0:7];
+    logic [5:0]  error_model = 6'd0;
+    logic [5:0]  error_unknown = 6'd0;
+    bit          snap_valid_model = 1'b0;
+    logic [7:0]  tag_model = 8'd0;
+    longint      snap_start_model = 0;
+    logic [31:0] last_status = 32'd0;
+
+    function automatic logic [31:0] register_mask(logic [6:0] address);
+        case (address)
+            REG_CODE_INIT:   return 32'h07FF_FFFF;
+            REG_DOP_START:   return 32'hFFFF_FFFF;
+            REG_DOP_STEP:    return 32'hFFFF_FFFF;
+            REG_SEARCH_SIZE: return 32'h00FF_FFFF;
+            default:         return 32'h0000_0000;
+        endcase
+    endfunction
+
+    task automatic check_register(logic [6:0] address, logic [31:0] expected, string what);
+        logic [31:0] value;
+        ring_read(address, value);
+        register_checks++;
+        if (value !== expected) fail($sformatf("%s: register %0d reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    endtask
+
+    task automatic write_register(logic [6:0] address, logic [31:0] data);
+        ring_write(address, data);
+        register_model[address] = data & register_mask(address);
+    endtask
+
+    task automatic check_setup_registers(string what);
+        for (int address = 3; address <= 6; address++) begin
+            check_register(7'(address), register_model[address], what);
+        end
+    endtask
+
+    task automatic write_setup(logic [31:0] code_init, logic [31:0] dop_start, logic [31:0] dop_step, logic [31:0] search_size);
+        write_register(REG_CODE_INIT, code_init);
+        write_register(REG_DOP_START, dop_start);
+        write_register(REG_DOP_STEP, dop_step);
+        write_register(REG_SEARCH_SIZE, search_size);
+        check_setup_registers("set-up read back");
+    endtask
+
+    function automatic logic [31:0] search_size(int bin_count, int pass_first, int pass_count);
+        return {8'd0, 8'(pass_count), 8'(pass_first), 8'(bin_count)};
+    endfunction
+
+    // CONTROL write whose request is left to cross on its own (held pending, or refused at the ring)
+    task automatic command_no_wait(logic [31:0] code);
+        ring_write(REG_CONTROL, code);
+        ring_idle(4);
+    endtask
+
+    // CONTROL write, then STATUS until the request has been acknowledged
+    int pending_reads_max = 0;
+
+    task automatic command(logic [31:0] code);
+        command_no_wait(code);
+        wait_not_pending();
+    endtask
+
+    task automatic wait_not_pending();
+        logic [31:0] status;
+        int count;
+        count = 0;
+        do begin
+            ring_read(REG_STATUS, status);
+            count++;
+        end while (status[5] && count < 12);
+        if (status[5]) fail($sformatf("PENDING still 1 after %0d STATUS reads", count));
+        if (count > pending_reads_max) pending_reads_max = count;
+    endtask
+
+    function automatic string phase_name(int phase);
+        case (phase)
+            0: return "idle";
+            1: return "capture";
+            2: return "code load";
+            default: return "search";
+        endcase
+    endfunction
+
+    // STATUS against expectations: busy, phase, pending, core_ready as given (ANY skips); snapshot, tag and errors from the model
+    task automatic check_status(string where, int busy, int phase, int pending, int core_ready);
+        logic [31:0] status;
+        logic [5:0]  errors;
+        ring_read(REG_STATUS, status);
+        last_status = status;
+        status_checks++;
+        errors = status[21:16];
+        if (busy != ANY && status[0] != busy[0]) fail($sformatf("%s: BUSY %0d, expected %0d (STATUS 0x%08h)", where, status[0], busy, status));
+        if (phase != ANY && int'(status[2:1]) != phase) begin
+            fail($sformatf("%s: PHASE %0d (%s), expected %0d (%s)", where, status[2:1], phase_name(status[2:1]), phase, phase_name(phase)));
+        end
+        if (core_ready != ANY && status[3] != core_ready[0]) fail($sformatf("%s: CORE_READY %0d, expected %0d", where, status[3], core_ready));
+        if (status[4] != snap_valid_model) fail($sformatf("%s: SNAP_VALID %0d, expected %0d", where, status[4], snap_valid_model));
+        if (pending != ANY && status[5] != pending[0]) fail($sformatf("%s: PENDING %0d, expected %0d", where, status[5], pending));
+        if (status[15:8] != tag_model) fail($sformatf("%s: TAG %0d, expected %0d", where, status[15:8], tag_model));
+        if ((errors & ~error_unknown) != (error_model & ~error_unknown)) begin
+            fail($sformatf("%s: errors [DROPPED NOT_READY PENDING SIZE NO_SNAPSHOT BUSY] = %06b, expected %06b", where, errors, error_model));
+        end
+        if (status[7:6] != 2'b00 || status[31:22] != 10'd0) fail($sformatf("%s: unused STATUS bits set (0x%08h)", where, status));
+    endtask
+
+    task automatic clear_errors();
+        command_no_wait(CMD_CLEAR);
+        error_model = 6'd0;
+        error_unknown = 6'd0;
+    endtask
+
+    task automatic wait_phase(int phase, int reads, string where);
+        logic [31:0] status;
+        int count;
+        count = 0;
+        do begin
+            ring_read(REG_STATUS, status);
+            count++;
+        end while (int'(status[2:1]) != phase && count < reads);
+        if (int'(status[2:1]) != phase) fail($sformatf("%s: PHASE still %0d after %0d reads, waiting for %0d", where, status[2:1], count, phase));
+        last_status = status;
+    endtask
+
+    task automatic wait_core_ready(int reads, string where);
+        logic [31:0] status;
+        int count;
+        count = 0;
+        do begin
+            ring_read(REG_STATUS, status);
+            count++;
+        end while (status[3] != 1'b1 && count < reads);
+        if (status[3] != 1'b1) fail($sformatf("%s: CORE_READY still 0 after %0d reads", where, count));
+        last_status = status;
+    endtask
+
+    task automatic check_snap_start(string where);
+        logic [31:0] value;
+        ring_read(REG_SNAP_START, value);
+        register_checks++;
+        if (value != 32'(snap_start_model)) fail($sformatf("%s: SNAP_START %0d, expected %0d", where, value, snap_start_model));
+    endtask
+
+    // Reset both domains, wait for the core, check the ID and defaults
+    task automatic start_up();
+        logic [31:0] id;
+        stage = "start-up";
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        smp_valid = 1'b0;
+        smp_i = 4'd0;
+        smp_q = 4'd0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = 17'd0;
+        for (int n = 0; n < 8; n++) register_model[n] = 32'd0;
+        #0.2;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        core_checks_on = 1'b1;
+        ring_checks_on = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+        ring_next();
+        ring_next();
+        ring_rst_n = 1'b1;
+        ring_idle(4);
+        wait_core_ready(20, "start-up");
+
+        ring_read(REG_ID, id);
+        register_checks++;
+        lanes = int'(id[23:16]);
+        max_passes = (SNAPSHOT_SAMPLES + lanes - 1) / lanes;
+        if (id[15:0] != BLOCK_ID || id[31:24] != 8'd0) fail($sformatf("ID reads 0x%08h, expected 0x00%02h4C32", id, id[23:16]));
+        if (lanes != 96 && lanes != 112 && lanes != 128) fail($sformatf("ID gives LANES %0d, not 96, 112 or 128", lanes));
+        if (vector_lanes != 0 && lanes != vector_lanes) fail($sformatf("ID gives LANES %0d, the vectors were made for %0d", lanes, vector_lanes));
+        $display("start-up: ID 0x%08h, LANES %0d, %0d passes a bin", id, lanes, max_passes);
+
+        check_status("after reset", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after reset");
+        check_setup_registers("defaults after reset");
+    endtask
+
+    task automatic print_summary();
+        $display("checks: %0d report beats, %0d idle report cycles, %0d STATUS reads, %0d register reads, %0d ring bytes",
+                 beats_checked, idle_cycles_checked, status_checks, register_checks, ring_bytes_checked);
+        $display("handshake: PENDING cleared within %0d STATUS reads after every command", pending_reads_max);
+    endtask
+
+    // Pass k's last read address and its first report beat, for an ACQUIRE whose last sample was taken at last_sample
+    function automatic longint pass_last_read(longint last_sample, int k);
+        return last_sample + START_WAIT + longint'(PASS_CYCLES) * k + SNAPSHOT_SAMPLES - 1;
+    endfunction
+
+    function automatic longint first_beat(longint last_sample, int k);
+        return pass_last_read(last_sample, k) + lanes + REPORT_OFFSET;
+    endfunction
+
+    // ACQUIRE of sample_words with the set-up already written; expects every pass's burst from beat_base on
+    task automatic acquire_known(int passes, int beat_base, bit status_over_time, output longint last_sample);
+        longint capture_start;
+        stage = "ACQUIRE";
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        wait_phase(PHASE_CAPTURE, 10, "ACQUIRE taken");
+        check_status("capture started", 1, PHASE_CAPTURE, 0, 1);
+        capture_start = cycle;
+        snap_start_model = port_count;
+        fork
+            feed_snapshot(-1, 0, last_sample);
+            begin
+                if (status_over_time) begin
+                    wait_cycle(capture_start + 8000);
+                    check_status("mid-capture", 1, PHASE_CAPTURE, 0, 1);
+                end
+            end
+        join
+        snap_valid_model = 1'b1;
+        tag_model = tag_model + 8'd1;
+        for (int k = 0; k < passes; k++) begin
+            expect_burst(BURST_EXACT, first_beat(last_sample, k), 0, 1'b0, beat_base + 4 * k, tag_model);
+        end
+    endtask
+
+    // Figures from the report timing seen at the ports
+    task automatic print_figures(longint last_sample, int first_burst, int passes);
+        longint spacing;
+        longint latency;
+        longint pass_end;
+        spacing = burst_seen[first_burst + 1] - burst_seen[first_burst];
+        for (int k = 0; k < passes; k++) begin
+            if (burst_seen[first_burst + k] < 0 || burst_last_seen[first_burst + k] < 0) begin
+                fail("figures need every burst");
+                return;
+            end
+            if (k > 0 && burst_seen[first_burst + k] - burst_seen[first_burst + k - 1] != spacing) fail("passes are not evenly spaced");
+        end
+        for (int k = 0; k < passes; k++) begin
+            pass_end = pass_last_read(last_sample, 0) + (burst_seen[first_burst + k] - burst_seen[first_burst]);
+            if (k == 0) latency = burst_last_seen[first_burst] - pass_end;
+            if (burst_last_seen[first_burst + k] - pass_end != latency) fail("report latency differs between passes");
+        end
+        if (spacing > PASS_CYCLES) fail($sformatf("pass_cycles %0d above %0d", spacing, PASS_CYCLES));
+        if (latency > 200) fail($sformatf("report_latency %0d above 200", latency));
+        $display("FIGURE pass_cycles %0d", spacing);
+        $display("FIGURE report_latency %0d", latency);
+    endtask
+
+    // Workload, edges and zeros: one ACQUIRE over the vectors' full set-up
+    task automatic test_vector_case(string name, bit with_figures);
+        int beats;
+        int bin_count;
+        int pass_first;
+        int pass_count;
+        int passes;
+        longint last_sample;
+        longint final_beat;
+
+        load_case(name, 0, 0, 1'b0, beats);
+        bin_count = int'(setup_words[3][7:0]);
+        pass_first = int'(setup_words[3][15:8]);
+        pass_count = int'(setup_words[3][23:16]);
+        passes = bin_count * pass_count;
+        arm_watchdog(longint'(passes + 3) * PASS_CYCLES * 3);
+        start_up();
+        check_vector_tags(0, beats, 8'd1);
+        if (beats != 4 * passes) fail($sformatf("%s.expect.hex has %0d beats, the set-up makes %0d passes", name, beats, passes));
+
+        stage = "set-up";
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], setup_words[3][31:0]);
+        check_status("idle with set-up", 0, PHASE_IDLE, 0, 1);
+
+        // Samples ahead of the snapshot only count in SNAP_START
+        feed_junk(37, 3);
+        acquire_known(passes, 0, 1'b1, last_sample);
+        $display("%s: snapshot complete at cycle %0d, %0d passes over %0d bins from pass %0d", name, last_sample, passes, bin_count, pass_first);
+
+        stage = "search";
+        final_beat = first_beat(last_sample, passes - 1) + 3;
+        fork
+            feed_junk_until(final_beat + 100, 5);
+            begin
+                for (int k = 0; k < passes; k++) begin
+                    wait_cycle(pass_last_read(last_sample, k) - 10000);
+                    check_status($sformatf("mid-pass %0d", k), 1, PHASE_SEARCH, 0, 1);
+                end
+                wait_cycle(final_beat - 450);
+                check_status("before the last report", 1, PHASE_SEARCH, 0, 1);
+            end
+        join
+        wait_bursts_done();
+        wait_cycle(final_beat + 200);
+        check_status("after the last report", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after the search");
+        check_setup_registers("set-up after the search");
+        $display("%s: %0d report bursts at their cycles and with the model's content", name, burst_head);
+        if (with_figures) print_figures(last_sample, 0, passes);
+    endtask
+
+    // ACQUIRE with PRN 1, then SEARCH of the same snapshot with PRN 2's set-up
+    task automatic test_search_prn();
+        int workload_beats;
+        int beats;
+        int passes;
+        longint last_sample;
+        longint search_cycle;
+        logic [31:0] status;
+
+        load_case("workload", 0, 0, 1'b0, workload_beats);
+        load_case("search_prn", 8, 512, 1'b1, beats);
+        passes = int'(setup_words[11][7:0]) * int'(setup_words[11][23:16]);
+        arm_watchdog(longint'(passes + 5) * PASS_CYCLES * 3);
+        for (int n = 0; n < SNAPSHOT_SAMPLES; n++) begin
+            if (other_samples[n] != sample_words[n]) begin
+                fail($sformatf("search_prn samples differ from the workload snapshot at sample %0d", n));
+                break;
+            end
+        end
+        if (setup_words[4][31:0] != setup_words[12][31:0]) fail("workload and search_prn vectors disagree on LANES");
+        start_up();
+        check_vector_tags(512, beats, 8'd1);
+        if (beats != 4 * passes) fail($sformatf("search_prn.expect.hex has %0d beats, the set-up makes %0d passes", beats, passes));
+        if (passes < 2) fail("search_prn needs two passes to show their spacing");
+
+        stage = "ACQUIRE PRN 1";
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 1));
+        acquire_known(1, 0, 1'b0, last_sample);
+        wait_bursts_done();
+        wait_cycle(burst_last_seen[0] + 200);
+        check_status("ACQUIRE done", 0, PHASE_IDLE, 0, 1);
+
+        stage = "SEARCH PRN 2";
+        write_setup(setup_words[8][31:0], setup_words[9][31:0], setup_words[10][31:0], setup_words[11][31:0]);
+        command(CMD_SEARCH);
+        search_cycle = longint'($floor(clk_coordinate(write_time)));
+        expect_burst(BURST_WINDOW, search_cycle, search_cycle + 3 * PASS_CYCLES + 20000, 1'b0, 512, tag_model);
+        for (int k = 1; k < passes; k++) begin
+            expect_burst(BURST_FOLLOW, 0, 0, 1'b0, 512 + 4 * k, tag_model);
+        end
+        ring_read(REG_STATUS, status);
+        status_checks++;
+        if (status[0] != 1'b1 || (int'(status[2:1]) != PHASE_CODE_LOAD && int'(status[2:1]) != PHASE_SEARCH)) begin
+            fail($sformatf("SEARCH taken: STATUS 0x%08h, expected BUSY with code load or search", status));
+        end
+        wait_bursts_done();
+        wait_cycle(burst_last_seen[burst_count - 1] + 200);
+        check_status("SEARCH done", 0, PHASE_IDLE, 0, 1);
+        $display("search_prn: SEARCH's first report %0d cycles after the command, %0d passes spaced %0d cycles, beats match",
+                 burst_seen[1] - search_cycle, passes, PASS_CYCLES);
+    endtask
+
+    // ACQUIRE with a stream running from before the command; returns the write-to-first-sample latency in cycles
+    task automatic acquire_streaming(output real latency, output longint last_sample, input longint abort_after);
+        longint first_edge;
+        longint acquire_edge;
+        longint abort_edge;
+        logic [31:0] snap_start;
+        real write_coordinate;
+        real abort_coordinate;
+
+        stream_stop = 1'b0;
+        fork
+            stream_samples();
+            begin
+                repeat (40) @(posedge clk);
+                command(CMD_ACQUIRE);
+                acquire_edge = write_edge;
+                write_coordinate = clk_coordinate(write_time);
+                snap_valid_model = 1'b0;
+                check_status("streaming capture", 1, PHASE_CAPTURE, ANY, 1);
+                if (abort_after > 0) begin
+                    // ABORT lands at write + abort_after cycles plus the same command latency as the ACQUIRE
+                    abort_edge = acquire_edge + longint'($floor(real'(abort_after) * clk_period / RING_PERIOD + 0.5));
+                    ring_write_at(REG_CONTROL, CMD_ABORT, abort_edge);
+                    abort_coordinate = clk_coordinate(write_time);
+                end
+                wait_cycle(longint'(write_coordinate) + SNAPSHOT_SAMPLES + 800);
+                stream_stop = 1'b1;
+            end
+        join
+        snap_valid_model = 1'b1;
+        tag_model = tag_model + 8'd1;
+        ring_read(REG_SNAP_START, snap_start);
+        register_checks++;
+        snap_start_model = snap_start;
+        first_edge = stream_first_edge + (longint'(snap_start) - stream_first_count);
+        last_sample = first_edge + SNAPSHOT_SAMPLES - 1;
+        latency = real'(first_edge) - write_coordinate;
+        if (latency <= 0.0 || latency > 1000.0) fail($sformatf("SNAP_START %0d puts the first snapshot sample %0.1f cycles after the ACQUIRE write", snap_start, latency));
+        $display("ACQUIRE write to first snapshot sample: %0.1f cycles", latency);
+        if (abort_after > 0) begin
+            $display("ABORT expected about %0.1f cycles after the last snapshot sample", abort_coordinate + latency - real'(last_sample));
+        end
+    endtask
+
+    // Refused commands, each with its own error and no other effect
+    task automatic test_refusals();
+        int beats;
+        longint last_sample;
+        logic [31:0] good_size;
+        logic [31:0] snap_start;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        arm_watchdog(200000);
+        start_up();
+        stage = "refusals set-up";
+        good_size = search_size(1, 0, 1);
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], good_size);
+
+        stage = "SEARCH without snapshot";
+        command(CMD_SEARCH);
+        error_model[ERR_NO_SNAPSHOT] = 1'b1;
+        check_status("SEARCH without snapshot", 0, PHASE_IDLE, 0, 1);
+        check_setup_registers("after a refusal");
+        clear_errors();
+        check_status("CLEAR", 0, PHASE_IDLE, 0, 1);
+
+        stage = "zero counts";
+        write_register(REG_SEARCH_SIZE, search_size(0, 0, 1));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("ACQUIRE with BIN_COUNT 0", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        command(CMD_SEARCH);
+        error_model[ERR_SIZE] = 1'b1;
+        error_model[ERR_NO_SNAPSHOT] = 1'b1;
+        check_status("SEARCH with BIN_COUNT 0 and no snapshot", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        write_register(REG_SEARCH_SIZE, search_size(1, 0, 0));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("ACQUIRE with PASS_COUNT 0", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+
+        stage = "passes beyond the snapshot";
+        write_register(REG_SEARCH_SIZE, search_size(1, max_passes - 1, 2));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("PASS_FIRST + PASS_COUNT one beyond", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        write_register(REG_SEARCH_SIZE, search_size(3, max_passes, 1));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("PASS_FIRST at the end", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        write_register(REG_SEARCH_SIZE, search_size(1, 200, 100));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("PASS_FIRST + PASS_COUNT past 255", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        write_register(REG_SEARCH_SIZE, search_size(255, 255, 255));
+        command(CMD_ACQUIRE);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("all counts 255", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after size refusals");
+        clear_errors();
+
+        // The last pass of a bin is accepted; commands meanwhile are refused as busy
+        stage = "busy refusals";
+        write_register(REG_SEARCH_SIZE, search_size(1, max_passes - 1, 1));
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        check_status("last pass accepted", 1, PHASE_CAPTURE, 0, 1);
+        snap_start_model = port_count;
+        fork
+            feed_snapshot(-1, 0, last_sample);
+            begin
+                repeat (1000) @(posedge clk);
+                command(CMD_ACQUIRE);
+                error_model[ERR_BUSY] = 1'b1;
+                check_status("ACQUIRE while capturing", 1, PHASE_CAPTURE, 0, 1);
+                command(CMD_SEARCH);
+                error_model[ERR_NO_SNAPSHOT] = 1'b1;
+                check_status("SEARCH while capturing", 1, PHASE_CAPTURE, 0, 1);
+                clear_errors();
+                check_setup_registers("during capture");
+            end
+        join
+        snap_valid_model = 1'b1;
+        tag_model = 8'd1;
+        wait_cycle(last_sample + 300);
+        check_status("capture complete", 1, ANY, 0, 1);
+        command(CMD_ABORT);
+        check_status("ABORT after capture", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("first snapshot");
+
+        // ACQUIRE aborted half way leaves no snapshot to search
+        stage = "aborted capture";
+        write_register(REG_SEARCH_SIZE, good_size);
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        check_status("second capture", 1, PHASE_CAPTURE, 0, 1);
+        feed_junk(10000, 1);
+        command(CMD_ABORT);
+        check_status("capture aborted", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after aborted capture");
+        command(CMD_SEARCH);
+        error_model[ERR_NO_SNAPSHOT] = 1'b1;
+        check_status("SEARCH after aborted capture", 0, PHASE_IDLE, 0, 1);
+        check_setup_registers("after aborted capture");
+        clear_errors();
+
+        // A request is held pending by stopping clk, so that the ring refuses what follows
+        stage = "pending refusals";
+        @(negedge clk);
+        clk_hold = 1'b1;
+        #2.0;
+        command_no_wait(CMD_ACQUIRE);
+        check_status("ACQUIRE pending", 0, PHASE_IDLE, 1, 1);
+        command_no_wait(CMD_SEARCH);
+        error_model[ERR_PENDING] = 1'b1;
+        check_status("SEARCH while pending", 0, PHASE_IDLE, 1, 1);
+        command_no_wait(CMD_ABORT);
+        ring_write(REG_CODE_INIT, ~register_model[REG_CODE_INIT]);
+        check_status("ABORT and set-up write while pending", 0, PHASE_IDLE, 1, 1);
+        check_setup_registers("set-up write refused");
+        clear_errors();
+        check_status("CLEAR while pending", 0, PHASE_IDLE, 1, 1);
+        ring_write(REG_SEARCH_SIZE, search_size(5, 1, 1));
+        error_model[ERR_PENDING] = 1'b1;
+        check_status("set-up write while pending", 0, PHASE_IDLE, 1, 1);
+        check_setup_registers("second set-up write refused");
+        clk_hold = 1'b0;
+        wait_not_pending();
+        snap_valid_model = 1'b0;
+        check_status("pending ACQUIRE taken", 1, PHASE_CAPTURE, 0, 1);
+        command(CMD_ABORT);
+        check_status("ABORT", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+        check_status("final", 0, PHASE_IDLE, 0, 1);
+        $display("refusals: no snapshot, zero counts, four size limits, busy, pending and aborted capture each refused alone");
+    endtask
+
+    // ABORT while idle, in capture, in the start wait, in code load, mid-pass and during a report burst
+    task automatic test_abort();
+        int beats;
+        real latency;
+        longint last_sample;
+        longint start_edge;
+        longint earliest_burst;
+        longint abort_edge;
+        longint burst_edge;
+        real target;
+        int gap;
+        logic [31:0] status;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        arm_watchdog(400000);
+        start_up();
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 2));
+        if (int'(setup_words[3][15:8]) + 2 > max_passes) fail("workload PASS_FIRST leaves no room for two passes");
+
+        stage = "ABORT idle";
+        command(CMD_ABORT);
+        check_status("ABORT while idle", 0, PHASE_IDLE, 0, 1);
+        check_setup_registers("ABORT while idle");
+
+        stage = "ABORT in capture";
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        check_status("capture", 1, PHASE_CAPTURE, 0, 1);
+        feed_junk(3000, 1);
+        command(CMD_ABORT);
+        check_status("ABORT in capture", 0, PHASE_IDLE, 0, 1);
+        feed_junk(300, 2);
+        check_status("samples after ABORT", 0, PHASE_IDLE, 0, 1);
+
+        // Both commands cross the same way, so the ABORT lands START_WAIT/2 after the last sample
+        stage = "ABORT in start wait";
+        acquire_streaming(latency, last_sample, SNAPSHOT_SAMPLES - 1 + START_WAIT / 2);
+        check_status("ABORT in start wait", 0, PHASE_IDLE, 0, 1);
+
+        stage = "ABORT in code load";
+        command(CMD_SEARCH);
+        ring_read(REG_STATUS, status);
+        status_checks++;
+        if (status[0] != 1'b1 || int'(status[2:1]) != PHASE_CODE_LOAD) begin
+            fail($sformatf("SEARCH: STATUS 0x%08h, code load expected (it must outlast one STATUS read)", status));
+        end
+        command(CMD_ABORT);
+        check_status("ABORT in code load", 0, PHASE_IDLE, 0, 1);
+
+        // A pass aborted half way never reports; the next ACQUIRE's capture covers the time its report would take
+        stage = "ABORT mid-pass";
+        command(CMD_SEARCH);
+        wait_phase(PHASE_SEARCH, 400, "SEARCH");
+        repeat (6000) @(posedge clk);
+        command(CMD_ABORT);
+        check_status("ABORT mid-pass", 0, PHASE_IDLE, 0, 1);
+
+        // Snapshot with a gap chosen so that a ring edge falls on the pass's report burst
+        stage = "ABORT in report burst";
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        wait_phase(PHASE_CAPTURE, 10, "ACQUIRE");
+        snap_start_model = port_count;
+        @(negedge clk);
+        start_edge = cycle + 2;
+        earliest_burst = start_edge + SNAPSHOT_SAMPLES - 1 + START_WAIT + SNAPSHOT_SAMPLES - 1 + lanes + REPORT_OFFSET;
+        target = real'(earliest_burst) + 3.0 - latency;
+        abort_edge = longint'($ceil((clk_time(target) - RING_ORIGIN) / RING_PERIOD)) + 1;
+        gap = int'($floor(clk_coordinate(ring_edge_time(abort_edge)) + latency - 3.0 - real'(earliest_burst)));
+        if (gap < 0 || gap > 25) fail($sformatf("gap %0d out of range", gap));
+        feed_snapshot(10000, gap, last_sample);
+        snap_valid_model = 1'b1;
+        tag_model = tag_model + 8'd1;
+        burst_edge = first_beat(last_sample, 0);
+        expect_burst(BURST_EXACT, burst_edge, 0, 1'b1, 0, tag_model);
+        wait_cycle(last_sample + START_WAIT + 2000);
+        check_status("mid-pass before ABORT", 1, PHASE_SEARCH, 0, 1);
+        ring_write_at(REG_CONTROL, CMD_ABORT, abort_edge);
+        $display("abort: ABORT expected about %0.1f cycles after the burst's rank 0 beat", clk_coordinate(write_time) + latency - real'(burst_edge));
+        wait_cycle(burst_edge + PASS_CYCLES + 200);
+        check_status("after the aborted burst", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after ABORT");
+        if (burst_seen[0] >= 0) begin
+            $display("abort: the burst under way completed, no later burst");
+        end else begin
+            $display("abort: ABORT was taken before the burst began, and no burst followed");
+        end
+        $display("abort: idle, capture, start wait, code load, mid-pass and report burst done");
+    endtask
+
+    // Waits for CORE_READY, then checks that the dropped command does not run
+    task automatic check_no_rerun(string where, int dropped);
+        wait_core_ready(40, where);
+        if (dropped == ANY) begin
+            error_unknown[ERR_DROPPED] = 1'b1;
+        end else begin
+            error_model[ERR_DROPPED] = dropped[0];
+        end
+        check_status(where, 0, PHASE_IDLE, 0, 1);
+        $display("core_reset: %s gives ERR_DROPPED %0d", where, last_status[16 + ERR_DROPPED]);
+        repeat (2500) @(posedge clk);
+        check_status({where, ", later"}, 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+    endtask
+
+    // ACQUIRE with d3 taken at a planned ring edge; a core reset starts offset cycles after that edge
+    task automatic acquire_with_core_reset(real offset_cycles, real hold_ns);
+        longint d3_edge;
+        d3_edge = ring_cycle + 9;
+        fork
+            ring_write_at(REG_CONTROL, CMD_ACQUIRE, d3_edge);
+            begin
+                #(ring_edge_time(d3_edge) + offset_cycles * clk_period - $realtime);
+                core_reset_assert();
+                #(hold_ns);
+                core_reset_release(0);
+            end
+        join
+    endtask
+
+    // Core reset alone: mid-search, mid-capture, in each handshake phase, and a 5 ns pulse
+    task automatic test_core_reset();
+        int beats;
+        real latency;
+        longint last_sample;
+        int stream_count;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        arm_watchdog(300000);
+        start_up();
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 1));
+
+        // Snapshot of a running stream gives the command latency; the core reset then stops its search
+        stage = "core reset mid-search";
+        acquire_streaming(latency, last_sample, 0);
+        check_status("search running", 1, PHASE_SEARCH, 0, 1);
+        core_reset_assert();
+        ring_idle(4);
+        check_status("in core reset", 0, PHASE_IDLE, 0, 0);
+        command_no_wait(CMD_ACQUIRE);
+        error_model[ERR_NOT_READY] = 1'b1;
+        write_register(REG_DOP_STEP, register_model[REG_DOP_STEP] + 32'd1);
+        check_status("ACQUIRE in core reset", 0, PHASE_IDLE, 0, 0);
+        check_setup_registers("set-up written in core reset");
+        write_register(REG_DOP_STEP, setup_words[2][31:0]);
+        core_reset_release(0);
+        wait_core_ready(40, "after core reset");
+        check_status("after core reset", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after core reset");
+        clear_errors();
+
+        // Reset in the middle of a capture, then a sample in the first cycle after the next reset
+        stage = "core reset mid-capture";
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        check_status("capture", 1, PHASE_CAPTURE, 0, 1);
+        feed_junk(1003, 1);
+        core_reset_assert();
+        repeat (30) @(negedge clk);
+        stream_count = 64;
+        core_reset_release(stream_count);
+        wait_core_ready(40, "after reset mid-capture");
+        check_status("after reset mid-capture", 0, PHASE_IDLE, 0, 1);
+
+        stage = "ACQUIRE after core reset";
+        acquire_known(1, 0, 1'b0, last_sample);
+        $display("core_reset: %0d samples streamed from the release of the core reset, %0d of them counted", stream_count, snap_start_model);
+        wait_bursts_done();
+        wait_cycle(burst_last_seen[0] + 200);
+        check_status("search after core reset", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("snapshot after core reset");
+
+        // Handshake phases: request pending, request taken, acknowledged
+        stage = "reset with request pending";
+        acquire_with_core_reset(0.0, 200.0);
+        check_no_rerun("long reset with request pending", 1);
+
+        stage = "reset after request taken";
+        acquire_with_core_reset(latency + 2.0, 200.0);
+        check_no_rerun("long reset after the request was taken", ANY);
+
+        stage = "reset after acknowledge";
+        command(CMD_ACQUIRE);
+        check_status("acknowledged", 1, PHASE_CAPTURE, 0, 1);
+        core_reset_assert();
+        #200.0;
+        core_reset_release(0);
+        check_no_rerun("long reset after the acknowledge", 0);
+
+        stage = "short reset after request taken";
+        acquire_with_core_reset(latency + 2.0, 5.0);
+        check_no_rerun("5 ns reset after the request was taken", ANY);
+
+        stage = "short reset with request pending";
+        acquire_with_core_reset(0.0, 5.0);
+        check_no_rerun("5 ns reset with request pending", 1);
+
+        stage = "command after the resets";
+        command(CMD_ACQUIRE);
+        check_status("ACQUIRE after the resets", 1, PHASE_CAPTURE, 0, 1);
+        command(CMD_ABORT);
+        check_status("ABORT", 0, PHASE_IDLE, 0, 1);
+        $display("core_reset: mid-search, mid-capture, first-cycle sample, and resets in every handshake phase done");
+    endtask
+
+    // Another node's frame with our ID at byte 2: taken from there, it would write ABORT to CONTROL
+    function automatic void foreign_frame();
+        frame_bytes[0] = 8'h13;
+        frame_bytes[1] = 8'h55;
+        frame_bytes[2] = NODE_ID;
+        frame_bytes[3] = {1'b1, REG_CONTROL};
+        frame_bytes[4] = 8'h03;
+        frame_bytes[5] = 8'h00;
+        for (int n = 0; n < 16; n++) frame_kinds[n] = 0;
+    endfunction
+
+    task automatic ring_reset_defaults();
+        for (int n = 0; n < 8; n++) register_model[n] = 32'd0;
+        error_model = 6'd0;
+        error_unknown = 6'd0;
+    endtask
+
+    // Ring reset alone while the core searches
+    task automatic test_ring_reset();
+        int beats;
+        longint last_sample;
+        longint release_cycle;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        arm_watchdog(150000);
+        start_up();
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 1));
+        acquire_known(1, 0, 1'b0, last_sample);
+        wait_cycle(last_sample + START_WAIT + 300);
+
+        stage = "busy before ring reset";
+        command(CMD_ACQUIRE);
+        error_model[ERR_BUSY] = 1'b1;
+        check_status("ACQUIRE while searching", 1, PHASE_SEARCH, 0, 1);
+
+        // Released mid-frame of another node's traffic, then our frames back to back
+        stage = "ring reset mid-frame";
+        ring_next();
+        ring_rst_n = 1'b0;
+        ring_reset_defaults();
+        foreign_frame();
+        ring_send(6, -1, 1'b1);
+        foreign_frame();
+        ring_next();
+        ring_put(1'b1, frame_bytes[0], 0);
+        ring_rst_n = 1'b1;
+        for (int n = 1; n < 6; n++) begin
+            ring_next();
+            ring_put(1'b1, frame_bytes[n], 0);
+        end
+        ring_next();
+        ring_put(1'b0, 8'h00, 0);
+        foreign_frame();
+        ring_send(6, -1, 1'b1);
+        write_register(REG_DOP_STEP, 32'h1234_5678);
+        check_register(REG_DOP_STEP, 32'h1234_5678, "write right after ring reset");
+        check_status("after ring reset", 1, PHASE_SEARCH, 0, 1);
+        check_setup_registers("no spurious write after ring reset");
+
+        // Frame in the first ring cycle after reset, and one that starts a cycle too early
+        stage = "frame in first ring cycle";
+        ring_next();
+        ring_rst_n = 1'b0;
+        ring_reset_defaults();
+        ring_idle(3);
+        ring_next();
+        ring_rst_n = 1'b1;
+        release_cycle = ring_cycle;
+        frame_header(NODE_ID, {1'b1, REG_CODE_INIT}, 32'h0246_8ACE);
+        ring_send(6, release_cycle + 2, 1'b1);
+        register_model[REG_CODE_INIT] = 32'h0246_8ACE & register_mask(REG_CODE_INIT);
+        check_setup_registers("frame in the first cycle after ring reset");
+
+        stage = "frame during ring reset";
+        ring_next();
+        ring_rst_n = 1'b0;
+        ring_reset_defaults();
+        ring_idle(3);
+        ring_next();
+        ring_rst_n = 1'b1;
+        release_cycle = ring_cycle;
+        frame_header(NODE_ID, {1'b1, REG_SEARCH_SIZE}, 32'h0003_0201);
+        ring_send(6, release_cycle + 1, 1'b1);
+        check_setup_registers("frame begun in ring reset");
+        check_status("after the third ring reset", 1, PHASE_SEARCH, 0, 1);
+
+        // Ring reset withdraws a request that the core has not taken
+        stage = "ring reset with request pending";
+        @(negedge clk);
+        clk_hold = 1'b1;
+        #2.0;
+        command_no_wait(CMD_ABORT);
+        check_status("ABORT held pending", 1, PHASE_SEARCH, 1, 1);
+        ring_next();
+        ring_rst_n = 1'b0;
+        ring_reset_defaults();
+        ring_idle(3);
+        ring_next();
+        ring_rst_n = 1'b1;
+        ring_idle(4);
+        check_status("request withdrawn", 1, PHASE_SEARCH, 0, 1);
+        clk_hold = 1'b0;
+        repeat (500) @(posedge clk);
+        check_status("search goes on", 1, PHASE_SEARCH, 0, 1);
+
+        stage = "report after ring resets";
+        wait_bursts_done();
+        wait_cycle(burst_last_seen[0] + 200);
+        check_status("search done", 0, PHASE_IDLE, 0, 1);
+        check_setup_registers("end");
+        $display("ring_reset: four ring resets during the search, its report on time and correct");
+    endtask
+
+    // Register access and framing
+    task automatic test_ring();
+        int beats;
+        logic [31:0] value;
+        logic [7:0] other_ids [0:9];
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        arm_watchdog(100000);
+        start_up();
+
+        stage = "registers";
+        check_register(REG_CONTROL, 32'd0, "CONTROL reads 0");
+        for (int address = 3; address <= 6; address++) write_register(7'(address), 32'hFFFF_FFFF);
+        check_setup_registers("all ones");
+        write_register(REG_CODE_INIT, 32'h8765_4321);
+        write_register(REG_DOP_START, 32'h8000_0001);
+        write_register(REG_DOP_STEP, 32'h7FFF_FFFE);
+        write_register(REG_SEARCH_SIZE, 32'hDE12_3456);
+        check_setup_registers("distinct values");
+        for (int address = 3; address <= 6; address++) write_register(7'(address), 32'h0);
+        check_setup_registers("zeros");
+
+        stage = "read-only registers";
+        ring_write(REG_ID, 32'hFFFF_FFFF);
+        ring_write(REG_STATUS, 32'hFFFF_FFFF);
+        ring_write(REG_SNAP_START, 32'hFFFF_FFFF);
+        ring_read(REG_ID, value);
+        register_checks++;
+        if (value != {8'd0, 8'(lanes), BLOCK_ID}) fail($sformatf("ID changed by a write: 0x%08h", value));
+        check_status("after writes to read-only registers", 0, PHASE_IDLE, 0, 1);
+        check_snap_start("after write");
+
+        stage = "unknown addresses";
+        check_register(7'd8, 32'd0, "unknown address 8");
+        check_register(7'h2C, 32'd0, "unknown address 0x2C");
+        check_register(7'h7F, 32'd0, "unknown address 0x7F");
+        ring_write(7'h0B, 32'h0555_5555);
+        ring_write(7'h43, 32'h0555_5555);
+        ring_write(7'h7E, 32'h0555_5555);
+        ring_write(7'h09, CMD_ACQUIRE);
+        ring_write(7'h41, CMD_ACQUIRE);
+        check_setup_registers("writes to unknown addresses");
+        check_status("CONTROL aliases ignored", 0, PHASE_IDLE, 0, 1);
+
+        stage = "other nodes";
+        other_ids = '{8'h2D, 8'h2E, 8'h28, 8'h24, 8'h3C, 8'h0C, 8'h6C, 8'hAC, 8'h00, 8'hFF};
+        for (int n = 0; n < 10; n++) begin
+            frame_header(other_ids[n], {1'b1, REG_CODE_INIT}, 32'h0123_4567);
+            ring_send(6, -1, 1'b1);
+            frame_header(other_ids[n], {1'b0, REG_ID}, 32'h5AA5_0FF0);
+            ring_send(6, -1, 1'b1);
+        end
+        check_setup_registers("frames for other nodes");
+        frame_header(8'h13, 8'h00, 32'h0);
+        frame_bytes[2] = 8'h00;
+        frame_bytes[3] = NODE_ID;
+        frame_bytes[4] = {1'b1, REG_CODE_INIT};
+        frame_bytes[5] = 8'h11;
+        frame_bytes[6] = 8'h22;
+        frame_bytes[7] = 8'h33;
+        frame_bytes[8] = 8'h44;
+        ring_send(9, -1, 1'b1);
+        check_setup_registers("our ID inside another node's bytes");
+
+        stage = "short frames";
+        for (int count = 1; count <= 5; count++) begin
+            frame_header(NODE_ID, {1'b1, REG_DOP_START}, 32'hCAFE_0000 + count);
+            ring_send(count, -1, 1'b1);
+        end
+        write_register(REG_DOP_STEP, 32'h0000_BEEF);
+        check_setup_registers("short frames dropped, next frame taken");
+
+        stage = "long runs";
+        frame_header(NODE_ID, {1'b1, REG_CODE_INIT}, 32'h0765_4321);
+        frame_bytes[6] = NODE_ID;
+        frame_bytes[7] = {1'b1, REG_DOP_START};
+        frame_bytes[8] = 8'h01;
+        frame_bytes[9] = 8'h02;
+        frame_bytes[10] = 8'h03;
+        frame_bytes[11] = 8'h04;
+        ring_send(12, -1, 1'b1);
+        register_model[REG_CODE_INIT] = 32'h0765_4321;
+        check_setup_registers("seventh byte starts nothing");
+        frame_header(NODE_ID, {1'b0, REG_CODE_INIT}, 32'hA5A5_A5A5);
+        for (int n = 0; n < 4; n++) frame_kinds[2 + n] = n + 1;
+        frame_bytes[6] = NODE_ID;
+        frame_bytes[7] = {1'b0, REG_CODE_INIT};
+        frame_bytes[8] = 8'h77;
+        ring_send(9, -1, 1'b1);
+        value = {read_bytes[3], read_bytes[2], read_bytes[1], read_bytes[0]};
+        register_checks++;
+        if (value != register_model[REG_CODE_INIT]) fail($sformatf("read followed by more bytes gives 0x%08h", value));
+
+        stage = "CONTROL fields";
+        write_register(REG_SEARCH_SIZE, search_size(1, 0, 1));
+        command(32'hFFFF_FF03);
+        check_status("ABORT while idle", 0, PHASE_IDLE, 0, 1);
+        command(32'hFFFF_FF02);
+        error_model[ERR_NO_SNAPSHOT] = 1'b1;
+        check_status("SEARCH, upper bits set", 0, PHASE_IDLE, 0, 1);
+        command(32'hFFFF_FFFC);
+        error_model = 6'd0;
+        check_status("CLEAR, upper bits set", 0, PHASE_IDLE, 0, 1);
+        command(32'h8000_0001);
+        snap_valid_model = 1'b0;
+        check_status("ACQUIRE, upper bits set", 1, PHASE_CAPTURE, 0, 1);
+        command(CMD_ABORT);
+        check_status("ABORT", 0, PHASE_IDLE, 0, 1);
+        check_setup_registers("end");
+
+        // With test_mode the ring logic leaves reset at the first edge after release
+        stage = "test_mode";
+        ring_next();
+        test_mode = 1'b1;
+        ring_rst_n = 1'b0;
+        ring_reset_defaults();
+        ring_idle(3);
+        frame_header(NODE_ID, {1'b1, REG_DOP_START}, 32'h5EED_1234);
+        ring_next();
+        ring_rst_n = 1'b1;
+        ring_put(1'b1, frame_bytes[0], 0);
+        for (int n = 1; n < 6; n++) begin
+            ring_next();
+            ring_put(1'b1, frame_bytes[n], 0);
+        end
+        ring_next();
+        ring_put(1'b0, 8'h00, 0);
+        register_model[REG_DOP_START] = 32'h5EED_1234;
+        check_setup_registers("frame in the first cycle of test_mode release");
+        ring_next();
+        test_mode = 1'b0;
+        check_status("after test_mode", 0, PHASE_IDLE, 0, 1);
+        $display("ring: registers, read-only and unknown addresses, other nodes, short and long frames done");
+    endtask
+
+    // Main
+    initial begin : main
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        smp_valid = 1'b0;
+        smp_i = 4'd0;
+        smp_q = 4'd0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = 17'd0;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        $display("test %s", test_name);
+        case (test_name)
+            "workload":   test_vector_case("workload", 1'b1);
+            "edges":      test_vector_case("edges", 1'b0);
+            "zeros":      test_vector_case("zeros", 1'b0);
+            "search_prn": test_search_prn();
+            "refusals":   test_refusals();
+            "abort":      test_abort();
+            "core_reset": test_core_reset();
+            "ring_reset": test_ring_reset();
+            "ring":       test_ring();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        stage = "end";
+        wait_bursts_done();
+        if (burst_head != burst_count) fail("expected report bursts still outstanding");
+        ring_idle(2);
+        print_summary();
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+            $finish;
+        end else begin
+            $fatal(1, "BENCH FAIL %0d checks failed", error_count);
+        end
+    end
+
+endmodule
