@@ -1,6 +1,6 @@
 // Rime-ACQ, GPS L2 CM acquisition engine: top level
 module rime_acq #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        clk,
     input  logic        rst_n,

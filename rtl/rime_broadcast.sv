@@ -4,7 +4,7 @@
 // bit on entry. Lane 0's code value and the preload stream ride in the first group's stage 4,
 // because the lanes' own code and preload registers act as stage 5 for them.
 module rime_broadcast #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic                   clk,
     input  logic                   rst_sync_n,

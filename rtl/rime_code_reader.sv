@@ -6,7 +6,7 @@
 // The RAM is shared with the code generator. Its writes always win, and a read that meets one is
 // issued again. Lane-0 fetches come before preload fetches, and one read is in flight at a time.
 module rime_code_reader #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        clk,
     input  logic        rst_sync_n,
@@ -175,7 +175,7 @@ module rime_code_reader #(
         end
     end
 
-    // Lane-0 code, two registers to line up with the sample register and the wipe-off
+    // Lane-0 code, delayed to line up with the sample register and the wipe-off
     logic       code_valid;
     logic [1:0] code;
     logic       code_delay_valid;

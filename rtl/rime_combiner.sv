@@ -5,7 +5,7 @@
 // read-modify-write on alternate cycles. Segment 9 only reads the sums and sends |Re D| + |Im D| to
 // the sorter with the delay and bin of its own pass.
 module rime_combiner #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        clk,
     input  logic        rst_sync_n,

@@ -4,7 +4,7 @@
 // sample, and on its last sample the finished sum goes straight into the shadow, which otherwise
 // shifts toward the combiner.
 module rime_lane #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic              accumulator_clock,
     input  logic              shadow_clock,

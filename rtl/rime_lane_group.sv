@@ -1,6 +1,6 @@
 // Sixteen lanes with their clock gates and the group's copy of the drain shift enable
 module rime_lane_group #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        clk,
     input  logic        rst_sync_n,

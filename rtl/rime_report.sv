@@ -3,7 +3,7 @@
 // the same offset from the pass's last sample every pass. Ranks 0 to 3 follow on consecutive cycles
 // and every output is a register that reads 0 between bursts.
 module rime_report #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic         clk,
     input  logic         rst_sync_n,

@@ -4,7 +4,7 @@
 // and a write is applied at the edge that takes the last data byte. Commands are refused here while one is
 // pending or the core is not ready, and otherwise handed to rime_cdc together with the set-up registers.
 module rime_ring_node #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        ring_clk,
     input  logic        ring_rst_sync_n,

@@ -6,7 +6,7 @@
 // ABORT is seen combinationally as flush, so that the west pipeline drops its samples at the same
 // edge where the abort pulse goes east.
 module rime_sequencer #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic        clk,
     input  logic        rst_sync_n,

@@ -5,7 +5,7 @@
 // cycle ahead, against the slots and against the candidate that is being inserted meanwhile, so the
 // wide compares stay out of the one-cycle insertion loop.
 module rime_sorter #(
-    parameter int LANES = 128
+    parameter int LANES = 112
 ) (
     input  logic         clk,
     input  logic         rst_sync_n,
