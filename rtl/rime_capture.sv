@@ -131,8 +131,10 @@ module rime_capture (
 
             if (accept) begin
                 index <= index_now + 15'd1;
-                if (index_now[2:0] != 3'd7) begin
-                    pack[8*index_now[2:0] +: 8] <= port_sample;
+                for (int slot = 0; slot < 7; slot++) begin
+                    if (index_now[2:0] == 3'(slot)) begin
+                        pack[8*slot +: 8] <= port_sample;
+                    end
                 end
 
                 if (index_now == 15'd0) begin
