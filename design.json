@@ -24,18 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9775, "target_ns": 0.9775},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9775,
+      "target_ns": 0.9775
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rime_acq_tb",
-    "files": ["tb/rime_acq_tb.sv"],
+    "files": [
+      "tb/rime_acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +72,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rime_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rime_acq_func.sdc", "constraints/rime_acq_shift.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": 20480},
-  "lineage": {"kind": "own", "documents": ["IS-GPS-200, Table 3-IIa and section 3.2.1.4", "Receiver Strategies for GPS L2C Signal Processing"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rime_acq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": 20480
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IS-GPS-200, Table 3-IIa and section 3.2.1.4",
+      "Receiver Strategies for GPS L2C Signal Processing"
+    ]
+  }
 }

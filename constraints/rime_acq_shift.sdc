@@ -1,0 +1,71 @@
+# rime_acq, scan shift mode (ps, fF)
+
+# core clock, from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring clock, from the tester
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 600 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift selects the scan inputs, opens every clock gate and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their delays carry 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+source /opt/signoff/sdc.tcl
+
+# core-side ports and chains 0 to 15
+set core_outside [at_mean_arrival clk]
+set core_inputs [get_ports {smp_valid smp_i[*] smp_q[*] rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2]
+    scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+    scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {rpt_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# ring-side ports and chain 16
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[16]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[16]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# clock domain crossings
+# The tester clocks are not related, and no chain crosses between them. The functional
+# crossings keep the bound of one shift period and lose their hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# resets
+# The resets are held inactive through a shift and still assert asynchronously, so they keep
+# the bound of one shift period and have no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

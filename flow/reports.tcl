@@ -1,0 +1,47 @@
+# Stage reports: slack at each corner, area, Vt mix, clocks and electrical checks
+
+proc stage_report {stage_dir corners} {
+    set block [ord::get_db_block]
+    set summary [open $stage_dir/summary.txt w]
+
+    foreach corner $corners {
+        set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+        set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+        puts $summary [format "%s setup wns %.1f ps, hold wns %.1f ps" $corner \
+            [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    }
+    puts $summary [format "setup tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $summary [format "hold tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $summary "setup violating endpoints [sta::endpoint_violation_count max]"
+    puts $summary "hold violating endpoints [sta::endpoint_violation_count min]"
+
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set dbu [$block getDefUnits]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    puts $summary [format "cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt \
+        [expr {100.0 * $slvt / $cells}]]
+    close $summary
+
+    report_design_area >> $stage_dir/summary.txt
+    foreach corner $corners {
+        report_clock_skew -scenes $corner -digits 1 >> $stage_dir/summary.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+
+    set timing $stage_dir/timing.txt
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $timing
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $timing
+    puts [read [open $stage_dir/summary.txt]]
+}
