@@ -98,11 +98,11 @@ def workload_signals(lanes):
 def workload(lanes, states):
     main, weak, other = workload_signals(lanes)
     i, q = synthesize([main, weak, other], seed=101)
-    setup = model.SearchSetup(states[1], frequency_word(-1000.0), frequency_word(500.0), 2, 0, 3)
+    setup = model.SearchSetup(states[1], frequency_word(-1000.0), frequency_word(500.0), 2, 0, 4)
     expect = [
         (1, 0, (0, weak.delay)),
-        (5, 0, (1, main.delay)),
-        (5, 1, (0, weak.delay)),
+        (6, 0, (1, main.delay)),
+        (6, 1, (0, weak.delay)),
     ]
     return Case("workload", i, q, setup, expect)
 
@@ -164,6 +164,14 @@ def check_case(case, results, lanes):
             problems.append(f"pass {order}: bin {bin_index} delay {delay} not reported")
         if rank is not None and found[rank] != (bin_index, delay):
             problems.append(f"pass {order} rank {rank}: {found[rank]} instead of {(bin_index, delay)}")
+
+    # The last pass starts its code pointers near the end of the code, so its lanes must show in a report
+    if case.name == "workload":
+        last = case.setup.pass_first + case.setup.pass_count - 1
+        shown = [result.order for result in results if result.pass_index == last
+                 and any(last * lanes <= b.delay < (last + 1) * lanes for b in result.beats)]
+        if not shown:
+            problems.append(f"no lane of pass {last} reaches a report")
 
     if case.name == "zeros" and any(b.metric for result in results for b in result.beats):
         problems.append("nonzero metric from an all-zero snapshot")

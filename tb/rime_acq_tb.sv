@@ -182,10 +182,6 @@ module rime_acq_tb;
         return real'(clk_origin_cycle) + (time_ns - clk_origin_time) / clk_period;
     endfunction
 
-    function automatic real clk_time(real coordinate);
-        return clk_origin_time + (coordinate - real'(clk_origin_cycle)) * clk_period;
-    endfunction
-
     // Watchdog
     initial begin : watchdog
         forever begin
@@ -967,6 +963,10 @@ module rime_acq_tb;
                  burst_seen[1] - search_cycle, passes, PASS_CYCLES);
     endtask
 
+    // Last streamed ACQUIRE: ring edge of its d3 and the edge that took its first snapshot sample, which is its take
+    longint reference_ring_edge = -1;
+    longint reference_take_edge = -1;
+
     // ACQUIRE with a stream running from before the command; returns the write-to-first-sample latency in cycles
     task automatic acquire_streaming(output real latency, output longint last_sample, input longint abort_after);
         longint first_edge;
@@ -1004,6 +1004,8 @@ module rime_acq_tb;
         first_edge = stream_first_edge + (longint'(snap_start) - stream_first_count);
         last_sample = first_edge + SNAPSHOT_SAMPLES - 1;
         latency = real'(first_edge) - write_coordinate;
+        reference_ring_edge = acquire_edge;
+        reference_take_edge = first_edge;
         if (latency <= 0.0 || latency > 1000.0) fail($sformatf("SNAP_START %0d puts the first snapshot sample %0.1f cycles after the ACQUIRE write", snap_start, latency));
         $display("ACQUIRE write to first snapshot sample: %0.1f cycles", latency);
         if (abort_after > 0) begin
@@ -1149,24 +1151,72 @@ module rime_acq_tb;
         $display("refusals: no snapshot, zero counts, four size limits, busy, pending and aborted capture each refused alone");
     endtask
 
-    // ABORT while idle, in capture, in the start wait, in code load, mid-pass and during a report burst
+    // A CONTROL write whose d3 meets clk in the same phase as the reference's crosses in exactly as many
+    // cycles (at 0.9775 ns every 391st ring edge, 8,000 cycles). Returns the first such ring edge whose take
+    // comes at or after edge earliest, and that take.
+    task automatic ring_edge_in_phase(longint earliest, output longint ring_edge, output longint take_edge);
+        real origin;
+        real offset;
+        real error;
+        if (reference_ring_edge < 0) fail("no streamed ACQUIRE to time the crossing by");
+        origin = clk_coordinate(ring_edge_time(reference_ring_edge));
+        ring_edge = reference_ring_edge;
+        take_edge = reference_take_edge;
+        while (take_edge < earliest) begin
+            ring_edge++;
+            offset = clk_coordinate(ring_edge_time(ring_edge)) - origin;
+            error = offset - $floor(offset + 0.5);
+            if (error > -1.0e-3 && error < 1.0e-3) take_edge = reference_take_edge + longint'($floor(offset + 0.5));
+            if (ring_edge > reference_ring_edge + 100000) begin
+                fail("no ring edge in phase with the reference");
+                return;
+            end
+        end
+    endtask
+
+    // ACQUIRE of sample_words, with a gap in the feed that puts pass 0's rank 0 beat burst_after edges after
+    // the take of an ABORT whose d3 is at ring edge abort_edge. A take at the rank 0 edge or later leaves the
+    // burst whole and an earlier one cancels it, so the callers aim one edge clear of that boundary.
+    task automatic acquire_for_abort(int burst_after, output longint burst_edge, output longint abort_edge, output longint last_sample);
+        longint start_edge;
+        longint earliest_burst;
+        longint take_edge;
+        longint gap;
+        command(CMD_ACQUIRE);
+        snap_valid_model = 1'b0;
+        wait_phase(PHASE_CAPTURE, 10, "ACQUIRE taken");
+        snap_start_model = port_count;
+        @(negedge clk);
+        start_edge = cycle + 2;
+        earliest_burst = first_beat(start_edge + SNAPSHOT_SAMPLES - 1, 0);
+        ring_edge_in_phase(earliest_burst - burst_after, abort_edge, take_edge);
+        gap = take_edge + burst_after - earliest_burst;
+        if (gap < 0 || gap > 20000) fail($sformatf("gap %0d out of range", gap));
+        feed_snapshot(SNAPSHOT_SAMPLES / 2, int'(gap), last_sample);
+        if (last_sample != start_edge + SNAPSHOT_SAMPLES - 1 + gap) fail($sformatf("last sample at edge %0d, planned %0d", last_sample, start_edge + SNAPSHOT_SAMPLES - 1 + gap));
+        snap_valid_model = 1'b1;
+        tag_model = tag_model + 8'd1;
+        burst_edge = first_beat(last_sample, 0);
+        $display("abort: ABORT at ring edge %0d expected to be taken at edge %0d, rank 0 beat at edge %0d", abort_edge, take_edge, burst_edge);
+    endtask
+
+    // ABORT while idle, in capture, in the start wait, in code load, mid-pass, during a report burst and just before one
     task automatic test_abort();
         int beats;
         real latency;
         longint last_sample;
-        longint start_edge;
-        longint earliest_burst;
         longint abort_edge;
         longint burst_edge;
-        real target;
-        int gap;
+        longint search_cycle;
+        int pass_first;
         logic [31:0] status;
 
         load_case("workload", 0, 0, 1'b0, beats);
-        arm_watchdog(400000);
+        pass_first = int'(setup_words[3][15:8]);
+        arm_watchdog(500000);
         start_up();
-        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 2));
-        if (int'(setup_words[3][15:8]) + 2 > max_passes) fail("workload PASS_FIRST leaves no room for two passes");
+        write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, pass_first, 2));
+        if (pass_first + 2 > max_passes) fail("workload PASS_FIRST leaves no room for two passes");
 
         stage = "ABORT idle";
         command(CMD_ABORT);
@@ -1206,37 +1256,40 @@ module rime_acq_tb;
         command(CMD_ABORT);
         check_status("ABORT mid-pass", 0, PHASE_IDLE, 0, 1);
 
-        // Snapshot with a gap chosen so that a ring edge falls on the pass's report burst
+        // ABORT taken at the edge that registers rank 1 lets the burst under way complete, and no other follows
         stage = "ABORT in report burst";
-        command(CMD_ACQUIRE);
-        snap_valid_model = 1'b0;
-        wait_phase(PHASE_CAPTURE, 10, "ACQUIRE");
-        snap_start_model = port_count;
-        @(negedge clk);
-        start_edge = cycle + 2;
-        earliest_burst = start_edge + SNAPSHOT_SAMPLES - 1 + START_WAIT + SNAPSHOT_SAMPLES - 1 + lanes + REPORT_OFFSET;
-        target = real'(earliest_burst) + 3.0 - latency;
-        abort_edge = longint'($ceil((clk_time(target) - RING_ORIGIN) / RING_PERIOD)) + 1;
-        gap = int'($floor(clk_coordinate(ring_edge_time(abort_edge)) + latency - 3.0 - real'(earliest_burst)));
-        if (gap < 0 || gap > 25) fail($sformatf("gap %0d out of range", gap));
-        feed_snapshot(10000, gap, last_sample);
-        snap_valid_model = 1'b1;
-        tag_model = tag_model + 8'd1;
-        burst_edge = first_beat(last_sample, 0);
-        expect_burst(BURST_EXACT, burst_edge, 0, 1'b1, 0, tag_model);
+        acquire_for_abort(-1, burst_edge, abort_edge, last_sample);
+        expect_burst(BURST_EXACT, burst_edge, 0, 1'b0, 0, tag_model);
         wait_cycle(last_sample + START_WAIT + 2000);
         check_status("mid-pass before ABORT", 1, PHASE_SEARCH, 0, 1);
         ring_write_at(REG_CONTROL, CMD_ABORT, abort_edge);
-        $display("abort: ABORT expected about %0.1f cycles after the burst's rank 0 beat", clk_coordinate(write_time) + latency - real'(burst_edge));
         wait_cycle(burst_edge + PASS_CYCLES + 200);
         check_status("after the aborted burst", 0, PHASE_IDLE, 0, 1);
         check_snap_start("after ABORT");
-        if (burst_seen[0] >= 0) begin
-            $display("abort: the burst under way completed, no later burst");
-        end else begin
-            $display("abort: ABORT was taken before the burst began, and no burst followed");
-        end
-        $display("abort: idle, capture, start wait, code load, mid-pass and report burst done");
+
+        // ABORT taken two edges before rank 0, after the pass's last read, sends no burst
+        stage = "ABORT before report burst";
+        acquire_for_abort(2, burst_edge, abort_edge, last_sample);
+        wait_cycle(last_sample + START_WAIT + 2000);
+        check_status("mid-pass before ABORT", 1, PHASE_SEARCH, 0, 1);
+        ring_write_at(REG_CONTROL, CMD_ABORT, abort_edge);
+        ring_idle(4);
+        wait_not_pending();
+        check_status("ABORT before the burst", 0, PHASE_IDLE, 0, 1);
+        wait_cycle(burst_edge + 100);
+        check_snap_start("after ABORT before the burst");
+
+        // The next command must run normally on the same snapshot
+        stage = "SEARCH after ABORT";
+        write_register(REG_SEARCH_SIZE, search_size(1, pass_first, 1));
+        command(CMD_SEARCH);
+        search_cycle = longint'($floor(clk_coordinate(write_time)));
+        expect_burst(BURST_WINDOW, search_cycle, search_cycle + 2 * PASS_CYCLES, 1'b0, 0, tag_model);
+        check_status("SEARCH after ABORT", 1, ANY, 0, 1);
+        wait_bursts_done();
+        wait_cycle(burst_last_seen[burst_count - 1] + 200);
+        check_status("SEARCH done", 0, PHASE_IDLE, 0, 1);
+        $display("abort: idle, capture, start wait, code load, mid-pass, in and before the report burst done");
     endtask
 
     // Waits for CORE_READY, then checks that the dropped command does not run
