@@ -174,11 +174,12 @@ Every sample taken since the core reset ended is counted, modulo 2^32, whether a
 not. Outside a capture a sample is otherwise ignored.
 
 When the core takes ACQUIRE, the next 20,460 samples taken form the snapshot, sample 0 first. The
-core takes the command a few ring_clk cycles after the CONTROL write, so which port sample opens
-the snapshot is not fixed relative to the ring. SNAP_START says which one. It is the number of
-samples taken before the snapshot's first sample, counted from the end of the core reset. For
-example, if 1,000 samples arrive while the core is idle after reset and the next one opens the
-snapshot, SNAP_START reads 1,000 once the snapshot is complete.
+core takes the command shortly after the CONTROL write (see Crossing latencies), at an edge that
+depends on the phase of the two clocks, so which port sample opens the snapshot is not fixed
+relative to the ring. SNAP_START says which one. It is the number of samples taken before the
+snapshot's first sample, counted from the end of the core reset. For example, if 1,000 samples
+arrive while the core is idle after reset and the next one opens the snapshot, SNAP_START reads
+1,000 once the snapshot is complete.
 
 We call c_L the edge at which the snapshot's last sample (the 20,460th) is taken. At that edge
 snapshot-valid is set, the tag is incremented (modulo 256, so the first snapshot after a core
@@ -202,7 +203,7 @@ Candidates are ranked by metric (larger first), then by bin (smaller first), the
 (smaller first). Bin and delay together are unique within a search, so there are no remaining
 ties. An empty sorter slot is sent as metric 0, delay 15'h7FFF and bin 8'hFF, and loses to any
 candidate, including one with metric 0. Every pass that the size rule below allows has at least
-12 sortable lanes (the last pass at 96 lanes), so a report never contains an empty slot.
+76 sortable lanes (the last pass of a bin), so a report never contains an empty slot.
 
 Report timing
 ~~~~~~~~~~~~~
@@ -212,15 +213,15 @@ all bins) is registered at edge
 
   c_L + 20,736 + LANES + 20,480k + r,
 
-and ``rpt_valid`` is 1 in the cycle after that edge. At 128 lanes the first report's beats are at
-c_L + 20,864 to c_L + 20,867, and every later report follows 20,480 edges after the one before.
+and ``rpt_valid`` is 1 in the cycle after that edge. At 112 lanes the first report's beats are at
+c_L + 20,848 to c_L + 20,851, and every later report follows 20,480 edges after the one before.
 A search of BIN_COUNT bins sends BIN_COUNT × PASS_COUNT reports unless it is aborted.
 
 After SEARCH, the first pass starts 256 edges after the last write of the code load, which is
 not visible at the ports. The reports then follow each other every 20,480 edges at the same
 offset from their pass as above.
 
-For example, the first ACQUIRE after a core reset, at 128 lanes with BIN_COUNT = 1,
+For example, the first ACQUIRE after a core reset, at 112 lanes with BIN_COUNT = 1,
 PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single report.
 
 .. list-table::
@@ -234,7 +235,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - ``rpt_metric``
      - ``rpt_tag``
      - ``rpt_last``
-   * - c_L + 20,863
+   * - c_L + 20,847
      - 0
      - 0
      - 0
@@ -242,7 +243,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - 0
      - 0
      - 0
-   * - c_L + 20,864
+   * - c_L + 20,848
      - 1
      - 0
      - 0
@@ -250,7 +251,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - 0
      - 1
      - 0
-   * - c_L + 20,865
+   * - c_L + 20,849
      - 1
      - 1
      - 1
@@ -258,7 +259,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - 0
      - 1
      - 0
-   * - c_L + 20,866
+   * - c_L + 20,850
      - 1
      - 2
      - 2
@@ -266,7 +267,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - 0
      - 1
      - 0
-   * - c_L + 20,867
+   * - c_L + 20,851
      - 1
      - 3
      - 3
@@ -274,7 +275,7 @@ PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single re
      - 0
      - 1
      - 1
-   * - c_L + 20,868
+   * - c_L + 20,852
      - 0
      - 0
      - 0
@@ -372,7 +373,7 @@ Every ring-side register is 0 after a ring reset. Fields not listed read as 0 an
    * - 0
      - ID
      - read
-     - [15:0] 16'h4C32, [23:16] LANES, [31:24] 0 (0x00804C32 at 128 lanes)
+     - [15:0] 16'h4C32, [23:16] LANES, [31:24] 0 (0x00704C32 at 112 lanes)
    * - 1
      - CONTROL
      - write
@@ -449,9 +450,44 @@ Every ring-side register is 0 after a ring reset. Fields not listed read as 0 an
      - ERR_DROPPED
      - a pending command was withdrawn because of a core reset
 
-BUSY, PHASE, CORE_READY, SNAP_VALID, TAG and SNAP_START come from the core and reach the ring side a
-few ring_clk cycles late. The error bits 16 to 21 are sticky. Each is set by its event and cleared
-only by CLEAR or a ring reset.
+BUSY, PHASE, CORE_READY, SNAP_VALID, TAG and SNAP_START come from the core and reach the ring side
+late, by the latencies given below. The error bits 16 to 21 are sticky. Each is set by its event
+and cleared only by CLEAR or a ring reset.
+
+
+Crossing latencies
+------------------
+
+Commands, refusals and status cross between the clocks through two-flop synchronizers, so each
+latency depends on the phase of the two clocks. The figures below were measured in a simulation
+of the ring node and the clock crossing with zero wire delay. A synchronizer that goes metastable
+adds one cycle of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - from
+     - to
+     - latency
+   * - ring edge that takes d3 of a CONTROL write
+     - the core sees the command (``cmd_valid``)
+     - 1 ring_clk cycle plus 3 ``clk`` cycles
+   * - the core's take
+     - PENDING falls, with the command's error bits already set
+     - 7 to 12 ring_clk cycles
+   * - a change of BUSY, PHASE, SNAP_VALID, TAG or SNAP_START in the core
+     - the new value in STATUS or SNAP_START on the ring side
+     - at most about 187 ns, a little over 9 ring_clk cycles
+   * - end of a core reset
+     - CORE_READY reads 1
+     - about 6 to 7 ring_clk cycles
+
+The core takes the command one ``clk`` cycle after it sees it (Rime-ACQ specification, Clock
+crossing). In the block testbench an ACQUIRE written on the ring reaches the capture about 23.5
+``clk`` cycles after the frame's last byte. The first report of a SEARCH comes 31,105 ``clk`` cycles after the command,
+which covers the take, a code load of about 10,232 cycles, the start wait of 256, one pass and the
+report latency.
 
 
 Commands
@@ -473,10 +509,10 @@ These checks are made at the ring edge that takes d3 of the write, on the state 
 Core-side checks
 ~~~~~~~~~~~~~~~~
 
-The core takes the request a few ring_clk cycles after the write and copies CODE_INIT, DOP_START,
-DOP_STEP and SEARCH_SIZE with it. Later writes to them only affect the next command. For ACQUIRE
-and SEARCH the core then makes these checks. Each sets its own error bit, and any one refuses the
-command.
+The core takes the request shortly after the write (see Crossing latencies) and copies CODE_INIT,
+DOP_START, DOP_STEP and SEARCH_SIZE with it. Later writes to them only affect the next command.
+For ACQUIRE and SEARCH the core then makes these checks. Each sets its own error bit, and any one
+refuses the command.
 
 * ERR_BUSY when the core is busy.
 * ERR_NO_SNAPSHOT for SEARCH when snapshot-valid is 0.
@@ -485,8 +521,7 @@ command.
 
 ABORT is never refused by the core. A refused command changes nothing but its error bits and
 PENDING. The running work, the sorter, the snapshot, snapshot-valid, the tag and the code SRAM are
-left as they were. The error bits and the fall of PENDING are seen a few ring_clk cycles after the
-take.
+left as they were. The error bits are set by the time PENDING falls.
 
 An accepted ACQUIRE clears the sorter and snapshot-valid and starts code load and capture. An
 accepted SEARCH clears the sorter and starts code load. Either sets BUSY.
@@ -495,8 +530,8 @@ ABORT
 ~~~~~
 
 If ABORT is taken while the core is idle it does nothing. While busy it has the effects below. The
-edge at which it is taken lies a few ring_clk cycles after the write, so a report burst due within
-that window may or may not be sent.
+edge at which it is taken follows the write by the latency under Crossing latencies, which moves
+with the phase of the two clocks, so a report burst due within that window may or may not be sent.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +599,7 @@ free.
      - the smaller bin ranks first, then the smaller delay
    * - STATUS or SNAP_START read while the core changes them
      - the four data bytes come from one value, taken at the ring edge of the command byte
-   * - ring reset within a few ring_clk cycles after a command write
+   * - ring reset between a command write and the core's take
      - free. The command runs if the core took it first and is withdrawn otherwise. The ring side
        keeps no record of it, and a refusal that returns during the reset is lost. BUSY shows
        which happened.
@@ -585,9 +620,9 @@ the node goes on.
 
 When ``rst_n`` rises between edges 0 and 1, edges 1 and 2 are still in reset and edge 3 is the
 first at which the core acts. A sample offered at edge 3 is taken and counted (it is sample 0 of
-the count), and it is ignored because no capture can be running. CORE_READY returns to 1 a few
-ring_clk cycles after the release, once the ring side has acknowledged the reset. Until STATUS
-shows it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
+the count), and it is ignored because no capture can be running. CORE_READY returns to 1 once the
+ring side has acknowledged the reset, at the latency under Crossing latencies. Until STATUS shows
+it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

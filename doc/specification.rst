@@ -5,8 +5,8 @@ Rime-ACQ finds the code delay and Doppler of one satellite's GPS L2 CM code at a
 a 20 ms snapshot of complex samples from the L2 front-end decimator on its west side, correlates
 the snapshot against the CM replica in an array of ``LANES`` lanes, combines the 2 ms segment
 results differentially and sends the best four candidates east to the tracking-channel manager.
-The block is one flat level, ``rime_acq``, on ASAP7 at 1.023 GHz (977.5 ps), with about 50,000
-standard cells and 14 SRAMs. The chip carries one instance.
+The block is one flat level, ``rime_acq``, on ASAP7 at 1.023 GHz (977.5 ps), with about 48,000
+synthesized standard cells and 14 SRAMs. The chip carries one instance.
 
 The method follows the structure of the L2C signal. The composite code alternates a CM chip and a
 CL chip at 1.023 Mchip/s, and only the CM chips carry data (Receiver Strategies for GPS L2C Signal
@@ -27,7 +27,7 @@ Software on the register ring writes the search set-up and then a command into C
 loads the code, captures a new snapshot and searches it. SEARCH loads the code and searches the
 stored snapshot again with a new set-up, for example for another PRN. ABORT stops whatever runs.
 The registers are listed below. Their fields, the refusal rules and the outcome of every
-collision of requests are in the interface specification (``interface.rst``).
+collision of requests are in the interface specification (Rime-ACQ interface).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ For each Doppler bin b from 0 to BIN_COUNT - 1 the search runs PASS_COUNT passes
 PASS_FIRST upward. Pass p covers the delays p × LANES to p × LANES + LANES - 1 in composite chips,
 one delay per lane. A pass streams all 20,460 samples once, one per cycle, and the next pass
 starts exactly 20,480 cycles later, across bin changes too. One bin in full is
-ceil(20,460 / LANES) passes, which is 160 passes (3.2 ms) at 128 lanes.
+ceil(20,460 / LANES) passes, which is 183 passes (3.66 ms) at 112 lanes.
 
 Each pass has ten segments of 2,046 samples. At the end of a segment every lane hands its result
 to a shadow register, and the shadows drain east into the combiner while the lanes go on with the
@@ -105,9 +105,9 @@ which keeps the best four candidates of the whole search. After every pass the b
 four in a report of four beats, at a fixed offset from the pass's last sample. Busy stays set until
 the last beat of the last pass's report.
 
-As an example, a cold search of ±5 kHz in 250 Hz steps at 128 lanes is BIN_COUNT = 41,
-PASS_FIRST = 0, PASS_COUNT = 160, DOP_START = -20,992,020 and DOP_STEP = 1,049,601. It runs 6,560
-passes in 131.3 ms and sends a report after each of them.
+As an example, a cold search of ±5 kHz in 250 Hz steps at 112 lanes is BIN_COUNT = 41,
+PASS_FIRST = 0, PASS_COUNT = 183, DOP_START = -20,992,020 and DOP_STEP = 1,049,601. It runs 7,503
+passes in 150.2 ms and sends a report after each of them.
 
 Units
 ~~~~~
@@ -173,13 +173,13 @@ Floorplan
 ---------
 
 The outline is a rectangle twice as wide as it is tall, at 52% starting utilization (synthesized
-cells and macros over the core area). The macros take 8,808 µm² and the cells about 7,000 µm²
-(an estimate until the first synthesis), so the core is about 30,400 µm², or 247 × 123 µm. Data
-flows from west to east.
+cells and macros over the core area). The macros take 8,808 µm² and the cells synthesized at
+112 lanes take 6,996 µm², so the core needs about 30,390 µm². With its height rounded to whole
+0.27 µm rows it is 246.8 × 123.4 µm. Data flows from west to east.
 
 * Snapshot. Two rows of five banks run along the west halves of the north and south edges, each
   bank with a routing channel on its pin side. The north row also holds the code SRAM, so six
-  16.72 µm macros take 100.3 µm of the 123 µm west half and leave about 23 µm for channels. The
+  16.72 µm macros take 100.3 µm of the 123.4 µm west half and leave about 23 µm for channels. The
   rows are 42 µm deep, which leaves a spine of about 39 µm between them.
 * Spine. The sample input register, packing, read select and wipe-off sit in the spine, fed by
   the sample pins at the middle of the west edge.
@@ -190,7 +190,7 @@ flows from west to east.
   neighbouring lanes only.
 * Combiner and sorter. The three 128x64 macros stand in a column against the east edge (64.8 µm
   tall) with their pins facing west, and the report pins are on the east edge above them. That
-  leaves about 58 µm of edge for 67 report pins.
+  leaves about 59 µm of edge for 67 report pins.
 * Ring and clocks. The ring node and the ring, clock and reset pins are on the north edge east of
   the snapshot row. The scan pins are on the south edge.
 
@@ -321,11 +321,13 @@ Clock crossing
 
 A command crosses from the ring to the core as a four-phase request and acknowledge, through
 ``rime_sync`` on each side. The set-up registers cross as a bus that is held still while a request
-is pending, because the ring node refuses set-up writes then. The core copies the set-up when it
-takes the request. The core must take or refuse a request within four ``clk`` cycles of
-``cmd_valid`` rising. That keeps the copy well inside one ``ring_clk`` period, before a ring reset
-could zero the set-up registers under a request that the core still sees. Refusals return with the
-acknowledge, and busy, phase, snapshot-valid, tag and SNAP_START return as status.
+is pending, because the ring node refuses set-up writes then. The core-side copy is taken in
+``rime_cdc`` at the edge where the synchronized request is first seen, which is the edge that
+raises ``cmd_valid``, and it holds until the next request. The core must take or refuse a request
+within four ``clk`` cycles of ``cmd_valid`` rising, and the sequencer does so one cycle after.
+Both keep the copy well inside one ``ring_clk`` period, before a ring reset could zero the set-up
+registers under a request that the core still sees. Refusals return with the acknowledge, and busy, phase, snapshot-valid, tag
+and SNAP_START return as status.
 
 A core reset can be shorter than one ``ring_clk`` period, so the ring side might never see it.
 ``core_ready`` therefore falls with the core reset and stays low until the ring side has
@@ -464,7 +466,7 @@ reads sample n at edge T0 + 20,480k + n. Its last read is at E_k = T0 + 20,480k 
 
 The rank r beat (r = 0 to 3) of the report of pass k is registered at edge E_k + LANES + 21 + r.
 ``rpt_last`` therefore rises at E_k + LANES + 24, and the bench figure ``report_latency`` is
-LANES + 24, which is 152 at 128 lanes. On the east side this is ``rpt_last`` registered LANES + 22
+LANES + 24, which is 136 at 112 lanes. On the east side this is ``rpt_last`` registered LANES + 22
 edges after the edge that registers ``ws_pass_last``.
 
 
@@ -511,8 +513,8 @@ its flags, so the copy on sample 0 takes the values of its own pass only. The fi
 search gets the same fill in the 256 cycles before T0. Both pointers wrap at 20,460 and share the
 single-port code SRAM, and each needs one word every 128 cycles.
 
-As an example, at 128 lanes pass 1 needs r[20,332] in lane 0 and r[20,205] in lane 127 at sample
-0, and its preload stream runs r[20,205], r[20,206] and so on up to r[20,332].
+As an example, at 112 lanes pass 1 needs r[20,348] in lane 0 and r[20,237] in lane 111 at sample
+0, and its preload stream runs r[20,237], r[20,238] and so on up to r[20,348].
 
 
 NCO and carrier wipe-off
@@ -606,8 +608,8 @@ A lane holds a code register and a preload register (2 bits each), I and Q accum
 28-bit shadow, 60 flops in all. On the last sample of a segment every lane writes its finished sum
 into its shadow, and on the first sample of the next it restarts from that sample's product.
 The shadows then shift one lane per drain step from lane 0 toward lane L - 1, so the combiner takes
-lane L - 1 first and lane 0 last. Lanes come 16 to a ``rime_lane_group``, six, seven or eight
-groups, each with its own clock gates. The group and subgroup registers of ``rime_broadcast`` are
+lane L - 1 first and lane 0 last. Lanes come 16 to a ``rime_lane_group``, seven groups at 112
+lanes, each with its own clock gates. The group and subgroup registers of ``rime_broadcast`` are
 duplicates by design, and synthesis must keep them.
 
 
@@ -661,7 +663,7 @@ read-modify-write of one lane takes two cycles.
      - read, add the last product, pass on
      - one lane a cycle
 
-A drain therefore takes L or 2L cycles (256 at 128 lanes) against the 2,046 cycles to the next
+A drain therefore takes L or 2L cycles (224 at 112 lanes) against the 2,046 cycles to the next
 segment end. The segment-9 drain runs through the 20 idle cycles into the next pass's segment 0,
 which writes ``u_prev0`` only at its own end, 2,046 samples later.
 
@@ -709,13 +711,17 @@ Sizing
 ``LANES`` is the one sizing parameter. It must be 96, 112 or 128, and the ID register reports it.
 More lanes would need a 15th SRAM, because each combiner SRAM holds one word a lane in its 128
 words and the accumulator needs its full 32-bit parts. ``LANES`` is set once, after the first
-synthesis, to the value whose synthesized cell count comes nearest 50,000. If 128 lanes still
-lands well below, the planned size is corrected here and no logic is added to reach it.
+synthesis, to the value whose synthesized cell count comes nearest 50,000.
+
+The first synthesis gave 43,655 standard cells at 96 lanes, 48,118 at 112 and 52,900 at 128, so
+``LANES`` is 112. The earlier estimate of about 50,000 cells and 9,200 flops at 128 lanes was low.
+The planned size is therefore corrected to the synthesized one, given under Budgets, and no logic
+is added to reach a size.
 
 .. note::
 
-   The value of ``LANES`` chosen after the first synthesis, and the synthesized cell count it
-   gave, are recorded in runs/.
+   ``LANES`` = 112, chosen after the first synthesis. The cell counts at all three values are
+   recorded in runs/ (First synthesis and the choice of LANES).
 
 .. list-table::
    :header-rows: 1
@@ -760,14 +766,15 @@ Floorplan. The remaining budgets are these.
      - budget
      - notes
    * - cells
-     - about 50,000 synthesized at 128 lanes
-     - estimate until the first synthesis
+     - 48,015 synthesized at 112 lanes
+     - 9.6% of them SLVT
    * - added in layout
      - about 7,500 cells, counted separately
      - hold buffers on about 1,030 SRAM inputs (50 ps hold), scan hold repair, clock tree
    * - flops
-     - about 9,200 at 128 lanes
-     - 60 in each lane
+     - 9,621 at 112 lanes
+     - 60 in each lane, and with the broadcast copies, combiner pipeline, sorter and control
+       about 86 a lane
    * - read path
      - SRAM access, 8:1 and 10:1 select in one cycle of 977.5 ps
      - about 620 ps at SS, an estimate on the typical-only SRAM view
