@@ -3,9 +3,12 @@ include = "signoff/rime_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/rime_acq.v"
-odb = "build/final/rime_acq.odb"
+odb = "build/$stage/rime_acq.odb"
 gds = "build/final/rime_acq.gds"
 
 [[mode]]
@@ -52,3 +55,34 @@ input_ns = [0.0, 0.390]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.440]
+
+# clock-domain crossings between ring_clk and clk, all inside u_cdc and the ring node's set-up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.command_request_reg", "u_cdc.status_request_reg", "u_cdc.ready_low_seen_reg",
+        "u_cdc.command_ack_reg", "u_cdc.status_ack_reg", "u_cdc.core_ready_reg"]
+reason = "request and acknowledge bits of the command, status and core_ready handshakes, each from a flop into a two-flop rime_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_code_init[*]_reg", "ring_dop_start[*]_reg", "ring_dop_step[*]_reg",
+        "ring_search_size[*]_reg", "u_cdc.command_code_hold[*]_reg"]
+reason = "set-up and command code, held from a ring cycle before the request rises until the acknowledge, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold[*]_reg", "u_cdc.refused_hold[*]_reg"]
+reason = "status and refusal bits, held from the acknowledge until the next request, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through rime_reset_sync"
+
+# In shift, test_mode bypasses the reset synchronizers so that the port drives every flop's reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes the reset ports straight to the flops for scan; the synchronizers are bypassed and out of the chains"
