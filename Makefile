@@ -117,3 +117,6 @@ early: $(BUILD)/place/rime_acq.odb
 test: model-test vectors bench place check early
 
 ci: test
+
+# the project's own checks of what the sign-off command does not measure
+include verify/verify.mk

@@ -1,0 +1,57 @@
+# Project checks that the sign-off command does not make, included by the root Makefile
+
+VERIFY_OUT ?= $(BUILD)/verify
+VERIFY_TIMEOUT ?= 1800
+DB ?= $(BUILD)/place/rime_acq.odb
+FLOORPLAN_DB ?= $(BUILD)/floorplan/rime_acq.odb
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+NETLIST ?= $(BUILD)/synth/rime_acq.v
+DEF ?= $(BUILD)/place/rime_acq.def
+GDS ?= $(BUILD)/final/rime_acq.gds
+BENCH_REPORT ?= $(SIGNOFF_OUT)/function/report.json
+PYTHON_EXE ?= /opt/eda/bin/python3
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+.PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles
+
+# The inputs are checked as given and never rebuilt from here
+verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles
+
+# scan shift through every chain of the database's netlist
+verify-scan:
+	@mkdir -p $(VERIFY_OUT)/scan
+	rm -f $(VERIFY_OUT)/scan/rime_acq.v $(VERIFY_OUT)/scan/physical_cells.v
+	DB_IN=$(DB) OUT_DIR=$(VERIFY_OUT)/scan timeout $(VERIFY_TIMEOUT) $(OPENROAD_RUN) verify/write_netlist.tcl
+	$(PYTHON) verify/scan_shift.py --netlist $(VERIFY_OUT)/scan/rime_acq.v --chains $(SCAN_CHAINS) \
+		--lib-dir $(LIB_DIR) --out $(VERIFY_OUT)/scan --threads $(THREADS) --timeout $(VERIFY_TIMEOUT) \
+		--yosys $(YOSYS) --verilator $(VERILATOR) \
+		--models tb/models/ICGx1_ASAP7_75t_L.v $(sort $(wildcard tb/models/fakeram*.sv)) $(VERIFY_OUT)/scan/physical_cells.v
+
+# no unknown control output after reset, four-state RTL simulation
+verify-xcheck:
+	@mkdir -p $(VERIFY_OUT)/xcheck
+	$(IVERILOG) -g2012 -s xcheck_tb -o $(VERIFY_OUT)/xcheck/xcheck.vvp verify/xcheck_tb.sv $(RTL) \
+		$(sort $(wildcard tb/models/*.v tb/models/*.sv)) > $(VERIFY_OUT)/xcheck/iverilog.log 2>&1 \
+		|| { cat $(VERIFY_OUT)/xcheck/iverilog.log; exit 1; }
+	timeout $(VERIFY_TIMEOUT) $(VVP) -n $(VERIFY_OUT)/xcheck/xcheck.vvp > $(VERIFY_OUT)/xcheck/xcheck.log 2>&1; \
+		status=$$?; cat $(VERIFY_OUT)/xcheck/xcheck.log; \
+		test $$status -eq 0 && grep -qx 'XCHECK PASS' $(VERIFY_OUT)/xcheck/xcheck.log
+
+# floorplan targets, utilization among them, by the flow's own check
+verify-floorplan:
+	DB_IN=$(DB) FLOORPLAN_DB=$(FLOORPLAN_DB) timeout $(VERIFY_TIMEOUT) $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# placed utilization and SLVT share
+verify-cells:
+	DB_IN=$(DB) timeout $(VERIFY_TIMEOUT) $(OPENROAD_RUN) verify/cell_mix.tcl
+
+# withdrawn SRAM shape: text files by the kit script, the GDS by its structure names
+verify-withdrawn:
+	$(KIT_CHECK) $(NETLIST) $(DEF)
+	$(PYTHON_EXE) verify/withdrawn_gds.py $(GDS)
+
+# bench pass cycles against the model's
+verify-cycles:
+	$(PYTHON) verify/pass_cycles.py --report $(BENCH_REPORT)
