@@ -101,9 +101,10 @@ pitch or Vt settings, and are left to the runs.
        take about five buffers each and scan shift about 2,500 more, so the routed block lands
        near 57,000 cells against "about 50,000".
      - minor
-     - The 50,000 is the synthesized count. Hold, repair and clock-tree buffers, about 7,500 by
-       estimate, are counted separately.
-     - synthesis record in runs/, which keeps both counts
+     - The size target is the synthesized count (48,015 at 112 lanes). Hold, repair and
+       clock-tree buffers are counted separately, from the clock-tree stage on.
+     - runs/01_first_synthesis.rst for the synthesized count; the clock-tree and routing records
+       in runs/ for the cells they add
    * - 11
      - A ring reset could change the set-up under a request that the core still sees. A SEARCH
        write raises the request at ring edge X, a ring reset zeroes the set-up registers at ring
