@@ -118,5 +118,20 @@ test: model-test vectors bench place check early
 
 ci: test
 
+# clock trees, routing, ECO, GDS and hand-off views
+include flow/backend.mk
+
 # the project's own checks of what the sign-off command does not measure
 include verify/verify.mk
+
+# The whole sign-off: every stage to GDS, the command in both modes, then the project's own
+# checks on the final database. The checks run even when the command fails, so that every miss
+# of one run is seen.
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/rime_acq.toml --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) -k verify DB=$(BUILD)/final/rime_acq.odb DEF=$(BUILD)/final/rime_acq.def \
+		NETLIST=$(BUILD)/final/rime_acq.v GDS=$(BUILD)/final/rime_acq.gds \
+		BENCH_REPORT=$(SIGNOFF_OUT)/full/report.json || status=1; \
+	exit $$status

@@ -1,5 +1,7 @@
 # Cell and SRAM views for the corners named in $corners (slow: SS 0.63 V 100 C, fast: FF)
 suppress_message STA 1212
+# The SRAMs have one view, read again for each corner
+suppress_message STA 1140
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $::env(LIB_DIR)
 

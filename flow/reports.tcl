@@ -1,4 +1,4 @@
-# Stage reports: slack at each corner, area, Vt mix, clocks and electrical checks
+# Stage reports and extracted parasitics
 
 proc stage_report {stage_dir corners} {
     set block [ord::get_db_block]
@@ -44,4 +44,19 @@ proc stage_report {stage_dir corners} {
     report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $timing
     puts [read [open $stage_dir/summary.txt]]
+}
+
+# Extract the routed database into a SPEF and time every corner with it. Extraction drops the
+# router's patches, so the database must be written before this and never after.
+proc read_extracted {spef corners} {
+    # the platform's via resistances, which the technology LEF lacks
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
 }
