@@ -9,7 +9,7 @@ stage = "final"
 [files]
 synth = "build/synth/rime_acq.v"
 odb = "build/$stage/rime_acq.odb"
-gds = "build/final/rime_acq.gds"
+gds = "build/$stage/rime_acq.gds"
 
 [[mode]]
 name = "func"
