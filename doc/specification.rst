@@ -787,3 +787,13 @@ Floorplan. The remaining budgets are these.
    * - east side after the last sample
      - L + 15 cycles to a final sorter
      - the drain takes L of them
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8f2bd9f, the last change to rtl/. The clock tree and global route of
+that RTL meet setup and hold at both corners (runs/04_clock_tree.rst and runs/05_global_route.rst)
+and the bench covers 99.3% of its lines and 99.2% of its branches, so no run called for a further
+change. A later change to rtl/ needs a reason from a report, a review or a failing test, and is
+recorded in runs/ with it.

@@ -5,13 +5,13 @@ The RTL of commit 049b7e5 was synthesized whole with the project's Yosys script 
 SLVT allowed, SRAMs as black boxes) at each allowed lane count. The counts are standard cells of
 the mapped netlist, SRAMs aside.
 
-======  ===============  ======  ===========  ============
-LANES   standard cells   flops   SLVT cells   SRAMs
-======  ===============  ======  ===========  ============
-96      43,655           8,602   n/a          14
-112     48,118           9,621   n/a          14
-128     52,900           10,636  5,179 (9.8%) 14
-======  ===============  ======  ===========  ============
+======  ===============  ======  =============  =====
+LANES   standard cells   flops   SLVT cells     SRAMs
+======  ===============  ======  =============  =====
+96      43,655           8,602   (10.5%)        14
+112     48,118           9,621   (9.7%)         14
+128     52,900           10,636  5,179 (9.8%)   14
+======  ===============  ======  =============  =====
 
 The plan asks for the lane count whose synthesized cell count is nearest 50,000. That is 112 lanes
 (1,882 below) rather than 128 (2,900 above), so LANES was set to 112 in commit 39300bc. A bin then

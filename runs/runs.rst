@@ -1,21 +1,21 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are at the slow corner in ps;
-overflow is global-route overflow; area is the standard-cell area.
+One row for each run that decided something. WNS and TNS are at the slow corner in ps, hold is
+the worst of SS and FF in ps, overflow is global-route overflow, and area is the standard-cell
+area, which includes the tree and hold buffers from the clock tree on.
 
-===  ===================================  ========  ===============  ========  =====  ====  ========  ====  ===========
-#    run                                  commit    stage reached    WNS       TNS    hold  overflow  DRC   area (um2)
-===  ===================================  ========  ===============  ========  =====  ====  ========  ====  ===========
-01   first synthesis, three lane counts   049b7e5   synthesis        n/a       n/a    n/a   n/a       n/a   n/a
-02   mutants on the Yosys reading         8f2bd9f   bench            n/a       n/a    n/a   n/a       n/a   n/a
-03   placement at full size               ddda19c   placement        +26.4     0      n/a   n/a       n/a   6,996
-04   clock tree                           6f7bc4b   clock tree       +16.4     0      +8.0  n/a       n/a   8,486
-05   global route and repair              6f7bc4b   global route     +7.2      0      +8.1  0         n/a   8,488
-06   logic checks on the placed design    a363f90   placement        n/a       n/a    n/a   n/a       n/a   n/a
-===  ===================================  ========  ===============  ========  =====  ====  ========  ====  ===========
+===  ==================================  ========  ===============  ======  ===  ====  ========  ========================  ==========
+#    run                                 commit    stage reached    WNS     TNS  hold  overflow  DRC                       area (um2)
+===  ==================================  ========  ===============  ======  ===  ====  ========  ========================  ==========
+01   first synthesis, three lane counts  049b7e5   synthesis        n/a     n/a  n/a   n/a       n/a                       n/a
+02   mutants on the Yosys reading        8f2bd9f   bench            n/a     n/a  n/a   n/a       n/a                       n/a
+03   placement at full size              ddda19c   placement        +26.4   0    n/a   n/a       n/a                       6,996
+04   clock tree                          6f7bc4b   clock tree       +16.4   0    +8.0  n/a       n/a                       8,486
+05   global route and repair             6f7bc4b   global route     +7.2    0    +8.1  0         n/a                       8,488
+06   logic checks on the placed design   a363f90   placement        n/a     n/a  n/a   n/a       n/a                       n/a
+07   detailed route                      6f7bc4b   not finished     n/a     n/a  n/a   0         12,192 (first iteration)  8,488
+===  ==================================  ========  ===============  ======  ===  ====  ========  ========================  ==========
 
-Records: 01_first_synthesis.rst, 02_mutants_yosys_reading.rst, 03_placement.rst,
-04_clock_tree.rst, 05_global_route.rst, 06_logic_checks_placed.rst.
-
-Hold is the worst of SS and FF; the clock-tree and later areas include the tree and hold buffers.
+The records are 01_first_synthesis.rst, 02_mutants_yosys_reading.rst, 03_placement.rst,
+04_clock_tree.rst, 05_global_route.rst, 06_logic_checks_placed.rst and 07_detailed_route.rst.
