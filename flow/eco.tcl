@@ -23,13 +23,13 @@ stage_report $stage_dir/before $corners
 # scan_en and test_mode free for the repairs, as in the earlier stages
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Cells as they stand, to find what the repair adds, resizes or moves
-proc cell_places {} {
-    set places {}
+# Cells as they stand, to find what the repair adds or resizes
+proc cell_masters {} {
+    set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    return $places
+    return $masters
 }
 
 set setup_misses [sta::endpoint_violation_count max]
@@ -38,7 +38,12 @@ puts "eco: $setup_misses setup and $hold_misses hold endpoints to repair"
 
 if {$setup_misses + $hold_misses > 0} {
     remove_fillers
-    set before [cell_places]
+    set before [cell_masters]
+
+    # The router follows the nets that the repair changes from here on
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -start_incremental
 
     repair_timing -setup -setup_margin 0
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -49,7 +54,7 @@ if {$setup_misses + $hold_misses > 0} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -63,8 +68,7 @@ if {$setup_misses + $hold_misses > 0} {
     }
     puts "eco: [llength $changed] cells added or resized"
 
-    # Every net on a changed cell is routed again
-    global_route -start_incremental
+    # Every net on a changed cell loses its wires and is routed again
     set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -83,7 +87,8 @@ if {$setup_misses + $hold_misses > 0} {
     if {![design_is_routed]} {
         error "eco: nets left unrouted"
     }
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    # fill of both Vt flavours, as in routing
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placement -verbose
     global_connect
 }

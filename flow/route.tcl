@@ -56,9 +56,11 @@ detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
 if {![design_is_routed]} {
     error "route: nets left unrouted"
 }
+write_db $stage_dir/rime_acq_unfilled.odb
 
 # fill in every row, then supplies of every added cell
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills next to a cell with the fill of its own Vt, so both flavours are listed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

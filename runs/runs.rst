@@ -14,7 +14,7 @@ area, which includes the tree and hold buffers from the clock tree on.
 04   clock tree                          6f7bc4b   clock tree       +16.4   0    +8.0  n/a       n/a                       8,486
 05   global route and repair             6f7bc4b   global route     +7.2    0    +8.1  0         n/a                       8,488
 06   logic checks on the placed design   a363f90   placement        n/a     n/a  n/a   n/a       n/a                       n/a
-07   detailed route                      6f7bc4b   not finished     n/a     n/a  n/a   0         12,192 (first iteration)  8,488
+07   detailed route                      6f7bc4b   detailed route   n/a     n/a  n/a   0         1 after iteration 5       8,488
 ===  ==================================  ========  ===============  ======  ===  ====  ========  ========================  ==========
 
 The records are 01_first_synthesis.rst, 02_mutants_yosys_reading.rst, 03_placement.rst,

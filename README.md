@@ -28,7 +28,7 @@ whole sign-off run are not finished (see Status).
 | SLVT share | at most 25% of cells | 7.3% after placement | runs/03_placement.rst | ddda19c |
 | signal layers | M1 to M7, M8 and M9 for power | routing set to M2 to M7, mesh on M8 and M9; not routed yet | runs/03_placement.rst | ddda19c |
 | hold | SS and FF, 8 ps uncertainty | +21.7 ps at SS, +8.1 ps at FF at global route (estimated parasitics) | runs/05_global_route.rst | 6f7bc4b |
-| routing | no overflow, no router violation | global route: no overflow on M2 to M7; detailed route not finished | runs/05, runs/07 | 6f7bc4b |
+| routing | no overflow, no router violation | global route: no overflow on M2 to M7; detailed route down to 1 violation, database not yet written | runs/05, runs/07 | 6f7bc4b |
 | static IR drop | 2% per rail | not measured (needs the routed block) | | |
 | DRC, LVS | no class of error beyond a stock block's | not run | | |
 
@@ -65,8 +65,10 @@ four-state reset run, utilization, SLVT share, the withdrawn shape, pass cycles)
 RTL freeze: the RTL is frozen at commit 8f2bd9f (see the specification). Later changes to rtl/
 need a reason from a report, a review or a failing test.
 
-Open: detailed routing (its first iteration left 12,192 router violations and had not converged
-when this was written), the ECO stage, GDS, hand-off views, and the whole sign-off run. Every
+Open: the final routed database. Detailed routing converged to one router violation in its fifth
+iteration but stopped in fill before the database was written (runs/07); the rerun with both
+fixes was running at the stop. The ECO stage, GDS, hand-off views and the whole sign-off run
+follow it. Every
 check that cannot run before the final database exists is listed in signoff/pending; the bench
 has no open item, so tb/pending is not needed. The block is one flat level, so there is no
 separate flat-timing run: the command's timing checks are the flat timing.
