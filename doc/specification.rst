@@ -280,13 +280,22 @@ Resets
 ~~~~~~
 
 Each clock domain has its own reset, ``rst_n`` for the core and ``ring_rst_n`` for the ring. Each
-is asserted asynchronously and released through a ``rime_reset_sync`` of two flops
-(``u_rst_sync`` gives ``rst_sync_n``, ``u_ring_rst_sync`` gives ``ring_rst_sync_n``). Every
-other flop has a synchronous active-low reset from one of those two, because ASAP7 has no scan
-flop with an asynchronous reset. When ``rst_n`` rises between clock edges 0 and 1, the
-synchronizer releases at edge 2 and edge 3 is the first at which the core flops act normally. The
-same holds for ``ring_rst_n`` on ``ring_clk``. A reset pulse of any length clears the
-synchronizer at once, so every flop of the domain sees at least two reset edges.
+goes through a ``rime_reset_sync`` (``u_rst_sync`` gives ``rst_sync_n``, ``u_ring_rst_sync`` gives
+``ring_rst_sync_n``). The port reset clears the synchronizer's first two flops at once, and two
+plain flops follow them. Every other flop has a synchronous active-low reset from the last of the
+four, because ASAP7 has no scan flop with an asynchronous reset. The domain's reset is therefore
+asserted and released on clock edges, and every flop of the domain sees it at the same edge. Were
+the cleared flops used directly, their asynchronous fall would reach flops of one domain at
+different edges: a report beat could leave half-cleared, and a clock-gate enable forced in reset
+could change in the middle of a cycle. The reset network is timed from the last flop as an
+ordinary path.
+
+When ``rst_n`` falls between clock edges 0 and 1, the core's flops are in reset from edge 2. When
+it rises between edges 0 and 1, the first two flops release at edge 2, the reset ends at edge 4,
+and edge 5 is the first at which the core flops act normally. The same holds for ``ring_rst_n``
+on ``ring_clk``. A reset pulse of any length clears the first two flops at once, so every flop of
+the domain sees at least two reset edges. Samples and ring bytes that arrive before the reset has
+reached the flops are handled as in normal operation.
 
 One flop is left without reset on purpose. The ring node's record of the previous cycle's
 ``ring_in_valid`` is loaded at every ``ring_clk`` edge, in reset or not, so that a node leaving

@@ -261,7 +261,9 @@ set scan {}
 set synchronizers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFFH} $master]} {
+    if {[regexp {^DFFH} $master] && [string match {u_*rst_sync.*} [$inst getName]]} {
+        incr synchronizers
+    } elseif {[regexp {^DFFH} $master]} {
         incr plain
     } elseif {[string match SDFH* $master]} {
         dict set scan $inst 0

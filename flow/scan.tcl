@@ -57,7 +57,7 @@ proc data_source {iterm} {
     return ""
 }
 
-# Swap every DFFHQN for the scan flop of the same drive and Vt.
+# Swap every DFFHQN but the reset synchronizers' for the scan flop of the same drive and Vt.
 # odb refuses swapMaster between masters with different pins, so each flop is rebuilt under its own name.
 proc scan_swap {} {
     set block [ord::get_db_block]
@@ -65,6 +65,8 @@ proc scan_swap {} {
     set count 0
     foreach inst [$block getInsts] {
         if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        # The reset synchronizers' plain flops stay out of the chains, as their first stages do
+        if {[string match {u_*rst_sync.*} [$inst getName]]} continue
         set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
         set name [$inst getName]
         set nets {}

@@ -15,6 +15,7 @@ module rime_acq_tb;
     localparam int MAX_BEATS = 1024;
     localparam int MAX_BURSTS = 256;
     localparam int MAX_SETUP_WORDS = 16;
+    localparam int RELEASE_EDGES = 4;
 
     // Registers
     localparam logic [6:0] REG_ID = 7'd0;
@@ -197,9 +198,13 @@ module rime_acq_tb;
         watchdog_ns = $realtime + real'(cycles) * clk_period + 2.0e5;
     endtask
 
-    // Reset synchronizer models: the first edge at which logic acts is the third after release
+    // Reset synchronizer models: two stages cleared at once, then two plain flops, so the reset
+    // reaches the logic on the second edge after the port falls and leaves it on the fourth edge
+    // after the port rises; the fifth is the first at which logic acts
     logic [1:0] core_sync_model = 2'b00;
     logic [1:0] ring_sync_model = 2'b00;
+    logic [1:0] core_assert_model = 2'b00;
+    logic [1:0] ring_assert_model = 2'b00;
     logic       ring_normal = 1'b0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -218,9 +223,17 @@ module rime_acq_tb;
         end
     end
 
+    always @(posedge clk) begin
+        core_assert_model <= {core_assert_model[0], core_sync_model[1]};
+    end
+
+    always @(posedge ring_clk) begin
+        ring_assert_model <= {ring_assert_model[0], ring_sync_model[1]};
+    end
+
     // test_mode hands the reset ports straight to the logic
-    wire core_release = test_mode ? rst_n : core_sync_model[1];
-    wire ring_release = test_mode ? ring_rst_n : ring_sync_model[1];
+    wire core_release = test_mode ? rst_n : core_assert_model[1];
+    wire ring_release = test_mode ? ring_rst_n : ring_assert_model[1];
 
     always @(posedge ring_clk) begin
         ring_normal <= ring_release;
@@ -1476,7 +1489,7 @@ module rime_acq_tb;
         ring_rst_n = 1'b1;
         release_cycle = ring_cycle;
         frame_header(NODE_ID, {1'b1, REG_CODE_INIT}, 32'h0246_8ACE);
-        ring_send(6, release_cycle + 2, 1'b1);
+        ring_send(6, release_cycle + RELEASE_EDGES, 1'b1);
         register_model[REG_CODE_INIT] = 32'h0246_8ACE & register_mask(REG_CODE_INIT);
         check_setup_registers("frame in the first cycle after ring reset");
 
@@ -1489,7 +1502,7 @@ module rime_acq_tb;
         ring_rst_n = 1'b1;
         release_cycle = ring_cycle;
         frame_header(NODE_ID, {1'b1, REG_SEARCH_SIZE}, 32'h0003_0201);
-        ring_send(6, release_cycle + 1, 1'b1);
+        ring_send(6, release_cycle + RELEASE_EDGES - 1, 1'b1);
         check_setup_registers("frame begun in ring reset");
         check_status("after the third ring reset", 1, PHASE_SEARCH, 0, 1);
 
@@ -1506,7 +1519,7 @@ module rime_acq_tb;
         ring_idle(3);
         ring_next();
         ring_rst_n = 1'b1;
-        ring_idle(4);
+        ring_idle(RELEASE_EDGES + 2);
         check_status("request withdrawn", 1, PHASE_SEARCH, 0, 1);
         clk_hold = 1'b0;
         repeat (500) @(posedge clk);
