@@ -114,7 +114,7 @@ bench:
 early: $(BUILD)/place/rime_acq.odb
 	$(SIGNOFF) run signoff/rime_acq.toml --early $< --out $(SIGNOFF_OUT)/early
 
-test: model-test vectors bench place check early
+test: model-test vectors bench verify-probes place check early
 
 ci: test
 

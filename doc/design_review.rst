@@ -4,7 +4,9 @@ Rime-ACQ design review
 The plan was reviewed against the requirements before design work began, by reviewers who had no
 part in it. They worked concrete cases through it and reported only faults they could show. The
 plan carries every fix below, and each row names the bench test (``test=``) or run that covers it.
-Row 11 was found later, while the specification was written.
+Row 11 was found later, while the specification was written. Rows 12 to 17 come from a second
+reading of the plan against the requirements. Five of them were already handled by the design as
+built, and row 14 needed an RTL change.
 
 The outline, the read path, the broadcast hops, the accumulate loop, the combiner ranges, the
 report latency and the port budgets were recomputed and showed no fault. IR drop, the SLVT share
@@ -115,3 +117,56 @@ pitch or Vt settings, and are left to the runs.
      - The core takes or refuses a request within four ``clk`` cycles of ``cmd_valid`` rising,
        far inside the 20 ``clk`` cycles of one ring_clk period.
      - ``test=ring_reset``, a ring reset in the ring_clk cycle after a command write
+   * - 12
+     - The plan ties the preload pointer to the lane-0 pointer, which is wrong at a bin change. At
+       128 lanes the last pass of bin 0 (base 20,352) leaves lane k preloaded with r[-20 - k],
+       while pass 0 of bin 1 needs r[-k], so lane k used wrong code for its first k + 1 samples
+       in the first pass of every later bin, and in partial searches too.
+     - serious
+     - None needed. The preload pointer is set from the coming pass's own base, which is
+       PASS_FIRST again after the last pass of a bin.
+     - a preload monitor on every pass of every searching run (``verify-probes``), and
+       ``test=edges``, whose first pass of bin 1 reports its own lane 111 at rank 0 against the
+       model
+   * - 13
+     - The plan leaves ACQUIRE or SEARCH during a running operation undefined. Accepted, an
+       ACQUIRE would overwrite the banks that the running passes read, and copying a refused
+       command's set-up would change the running search at its next bin change.
+     - serious
+     - None needed. Both are refused with ERR_BUSY, ABORT is always taken, and the core copies
+       the set-up only on acceptance.
+     - ``test=search_prn``, a new set-up with SEARCH and ACQUIRE sent during a two-bin SEARCH,
+       whose reports stay equal to the model's; ``test=refusals``
+   * - 14
+     - The reset synchronizers' cleared flops fed every synchronous reset and the forced
+       clock-gate enables. Their asynchronous fall reached flops of one domain at different
+       edges, so a report beat could leave half-cleared, a ring byte could be corrupted, and an
+       enable could change in the middle of a cycle. STA does not time this path as data.
+     - serious
+     - Two plain flops follow each synchronizer, so the reset is asserted and released on a clock
+       edge, and the reset network is timed from the last flop.
+     - the reset-edge assertion in every run (``verify-probes``), seen to fail on the old
+       synchronizer; the ``crossings`` check of the sign-off
+   * - 15
+     - A core reset cleared the request synchronizer, whose zero then looked like the request
+       seen low, so the core could take ACQUIRE again while the ring reported it dropped.
+     - serious
+     - None needed. The request synchronizers are outside the core reset, and ``core_ready``
+       rises only after the ring side has acknowledged the low and the request is seen low.
+     - ``test=core_reset``, a 4 ns core reset 1 to 12 edges after the take, each giving
+       ERR_DROPPED and no capture
+   * - 16
+     - ``rpt_last`` had two readings in the plan, the last beat of each report or the last report
+       of the search, and a tracking manager using the other one would start on noise or wait
+       for the whole search.
+     - minor
+     - None needed. The interface specification defines it as the rank 3 beat of every report,
+       and says how the search's last report is known and what an abort or a core reset does.
+     - the report checks of every run, and a core reset in a report burst in ``test=core_reset``
+   * - 17
+     - The plan gives sticky errors no way to be cleared, so a second refusal cannot be told from
+       the first without a reset.
+     - minor
+     - None needed. CONTROL has a CLEAR command, never refused, and an error raised at the same
+       ring edge stays set.
+     - ``test=refusals``, CLEAR between refusals and CLEAR on the edge of a refusal

@@ -199,6 +199,13 @@ to 3 of the best four candidates of the whole search so far. A beat carries:
 * ``rpt_tag``, the tag of the snapshot being searched.
 * ``rpt_last``, 1 on the rank 3 beat only.
 
+``rpt_last`` closes each report, so it is seen once a pass, not once a search. The search result is
+the report of its last pass, the (BIN_COUNT × PASS_COUNT)-th, and BUSY falls at the edge that
+sends that report's rank 3 beat. After an ABORT, a burst already started still ends with its rank 3 beat and
+``rpt_last``, and no burst follows. A core reset cuts a burst at once, so a cut burst has no
+``rpt_last``. A search that is aborted or reset therefore never shows which of its reports was
+the last, and software learns of the end from the command it sent.
+
 Candidates are ranked by metric (larger first), then by bin (smaller first), then by delay
 (smaller first). Bin and delay together are unique within a search, so there are no remaining
 ties. An empty sorter slot is sent as metric 0, delay 15'h7FFF and bin 8'hFF, and loses to any
@@ -478,12 +485,16 @@ adds one cycle of its own clock.
      - 7 to 12 ring_clk cycles
    * - a change of BUSY, PHASE, SNAP_VALID, TAG or SNAP_START in the core
      - the new value in STATUS or SNAP_START on the ring side
-     - at most about 187 ns, a little over 9 ring_clk cycles
-   * - end of a core reset
+     - at most about 187 ns, a little over 9 ring_clk cycles (176 ns seen in the bench)
+   * - end of a core reset of 4 to 6 ns
      - CORE_READY reads 1
-     - about 6 to 7 ring_clk cycles
+     - 6.0 to 6.7 ring_clk cycles
+   * - end of a core reset of 200 ns or more
+     - CORE_READY reads 1
+     - 3.5 to 3.9 ring_clk cycles
 
-The core takes the command one ``clk`` cycle after it sees it (Rime-ACQ specification, Clock
+After a long core reset CORE_READY returns sooner, because the ring side has acknowledged the low
+while the reset lasted. The core takes the command one ``clk`` cycle after it sees it (Rime-ACQ specification, Clock
 crossing). In the block testbench an ACQUIRE written on the ring reaches the capture about 23.5
 ``clk`` cycles after the frame's last byte. The first report of a SEARCH comes 31,105 ``clk`` cycles after the command,
 which covers the take, a code load of about 10,232 cycles, the start wait of 256, one pass and the
@@ -611,15 +622,16 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-From the first edge after ``rst_n`` falls, every core flop is held in reset. ``rpt_valid`` and
+From the second edge after ``rst_n`` falls, every core flop is held in reset, because the reset
+synchronizer asserts the reset on a clock edge. ``rpt_valid`` and
 every ``rpt_`` field are 0, a report burst in progress is cut, and no sample is taken or counted.
 Code load, capture and search stop. Snapshot-valid, the tag, SNAP_START and the sample count return
 to 0. ``core_ready`` falls, and the ring side sees it a few ring_clk cycles later and withdraws a
 pending command with ERR_DROPPED. The ring registers keep their values, and ring traffic through
 the node goes on.
 
-When ``rst_n`` rises between edges 0 and 1, edges 1 and 2 are still in reset and edge 3 is the
-first at which the core acts. A sample offered at edge 3 is taken and counted (it is sample 0 of
+When ``rst_n`` rises between edges 0 and 1, edges 1 to 4 are still in reset and edge 5 is the
+first at which the core acts. A sample offered at edge 5 is taken and counted (it is sample 0 of
 the count), and it is ignored because no capture can be running. CORE_READY returns to 1 once the
 ring side has acknowledged the reset, at the latency under Crossing latencies. Until STATUS shows
 it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
@@ -627,20 +639,20 @@ it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-From the first ring edge after ``ring_rst_n`` falls, ``ring_out_valid`` and ``ring_out_data`` are
+From the second ring edge after ``ring_rst_n`` falls, ``ring_out_valid`` and ``ring_out_data`` are
 0 and no byte is passed on. All ring registers, PENDING and the error bits are 0, and a command
 that the core has not taken is withdrawn. A command that the core has taken, a running search and
 its reports go on.
 
-When ``ring_rst_n`` rises between ring edges 0 and 1, ring edge 3 is the first at which the node
-acts. A byte at ring edge 3 is passed on, and it starts a frame if ``ring_in_valid`` was 0 at ring
-edge 2. A byte at ring edge 2 or earlier is neither passed on nor counted as the start of a frame.
+When ``ring_rst_n`` rises between ring edges 0 and 1, ring edge 5 is the first at which the node
+acts. A byte at ring edge 5 is passed on, and it starts a frame if ``ring_in_valid`` was 0 at ring
+edge 4. A byte at ring edge 4 or earlier is neither passed on nor counted as the start of a frame.
 For a few ring_clk cycles after the release, the core's fields in STATUS and SNAP_START may read as
 0 while their synchronizers refill.
 
 A frame that the reset cuts is lost. When the node enters reset mid-frame, the nodes after it see
 fewer than six bytes and drop them. When it leaves reset mid-frame, it passes on only the tail,
 which the nodes after it drop as short, and it starts no frame of its own on that tail. For
-example, with ``ring_rst_n`` released so that ring edge 3 takes byte d0 of another node's frame,
+example, with ``ring_rst_n`` released so that ring edge 5 takes byte d0 of another node's frame,
 the node passes d0 to d3 on and ignores them, and the next frame after an idle cycle is taken
 normally.

@@ -518,8 +518,10 @@ r[(-pL) mod 20,460] last. The preload chain shifts from lane 0 toward lane L - 1
 into the code chain in parallel on sample 0. The preload values of a pass are all presented after
 the previous pass's ``ws_pass_first`` cycle and before the pass's own, not necessarily on
 consecutive cycles. The east side delays the preload stream exactly as it delays the sample and
-its flags, so the copy on sample 0 takes the values of its own pass only. The first pass of a
-search gets the same fill in the 256 cycles before T0. Both pointers wrap at 20,460 and share the
+its flags, so the copy on sample 0 takes the values of its own pass only. The fill is set up from
+the coming pass's own base, so after the last pass of a bin the pointer starts from pass
+PASS_FIRST again, not from the pass after the one that has just run. The first pass of a search
+gets the same fill in the 256 cycles before T0. Both pointers wrap at 20,460 and share the
 single-port code SRAM, and each needs one word every 128 cycles.
 
 As an example, at 112 lanes pass 1 needs r[20,348] in lane 0 and r[20,237] in lane 111 at sample

@@ -109,7 +109,7 @@ def workload(lanes, states):
 
 def search_prn(lanes, states, snapshot):
     other = workload_signals(lanes)[2]
-    setup = model.SearchSetup(states[2], frequency_word(1250.0), frequency_word(500.0), 1, 40, 2)
+    setup = model.SearchSetup(states[2], frequency_word(1250.0), frequency_word(500.0), 2, 40, 2)
     return Case("search_prn", snapshot.i, snapshot.q, setup, [(1, 0, (0, other.delay))])
 
 
@@ -177,12 +177,42 @@ def check_case(case, results, lanes):
         problems.append("nonzero metric from an all-zero snapshot")
 
     if case.name == "edges":
+        problems += check_bin_change_preload(case, results, lanes)
         tail = results[1].delays >= model.SAMPLES
         if results[1].metrics[tail].max() <= results[1].beats[0].metric:
             problems.append("tail lane does not carry the largest metric of its pass")
         if results[1].delays[tail][np.argmax(results[1].metrics[tail])] != (case.setup.pass_first + 2) * lanes - 1:
             problems.append("tail peak is not on lane LANES-1")
     return problems
+
+
+def preload_metric(case, bin_index, pass_index, lane, preload_pass, lanes):
+    """Metric of one lane whose first samples use the preload of preload_pass instead of its own."""
+    rep = model.replica(model.cm_chips(case.setup.code_init)).astype(np.int64)
+    i2, q2 = model.wipe_off(case.i, case.q, model.bin_frequency(case.setup.dop_start, case.setup.dop_step, bin_index))
+    n = np.arange(model.SAMPLES)
+    code = rep[(n - pass_index * lanes - lane) % model.SAMPLES]
+    code[:lane] = rep[(n[:lane] - preload_pass * lanes - lane) % model.SAMPLES]
+    si = (code * i2).reshape(model.SEGMENTS, -1).sum(axis=1)
+    sq = (code * q2).reshape(model.SEGMENTS, -1).sum(axis=1)
+    re, im = model.differential(si[None, :], sq[None, :])
+    return int(model.metric(re, im)[0])
+
+
+def check_bin_change_preload(case, results, lanes):
+    # The first pass of bin 1 must show its own lane LANES-1 at rank 0, so that a preload taken from
+    # any pass but PASS_FIRST changes a reported metric
+    first = results[case.setup.pass_count]
+    lane = lanes - 1
+    delay = first.pass_index * lanes + lane
+    beat = first.beats[0]
+    if (first.bin, first.pass_index, beat.bin, beat.delay) != (1, case.setup.pass_first, 1, delay):
+        return [f"first pass of bin 1 does not report its lane {lane} at rank 0"]
+    if preload_metric(case, 1, first.pass_index, lane, first.pass_index, lanes) != beat.metric:
+        return ["preload metric does not reproduce the model"]
+    wrong = [p for p in (0, first.pass_index - 1, first.pass_index + 1, first.pass_index + 2)
+             if preload_metric(case, 1, first.pass_index, lane, p, lanes) == beat.metric]
+    return [f"a preload from pass {p} leaves the bin 1 report unchanged" for p in wrong]
 
 
 # output
@@ -194,6 +224,10 @@ def write_case(folder, case, results, lanes):
 
     setup = [case.setup.code_init, case.setup.dop_start, case.setup.dop_step, case.setup.search_size(), lanes]
     (folder / f"{case.name}.setup.hex").write_text(header + "".join(f"{v & 0xFFFFFFFF:08x}\n" for v in setup))
+
+    # replica codes {zero, sign} by position, for the bench's preload check
+    codes = model.code_value(model.replica(model.cm_chips(case.setup.code_init)))
+    (folder / f"{case.name}.replica.hex").write_text(header + "".join(f"{int(c):x}\n" for c in codes))
 
     beats = [beat.hex() for result in results for beat in result.beats]
     (folder / f"{case.name}.expect.hex").write_text(header + "".join(f"{b}\n" for b in beats))

@@ -255,6 +255,8 @@ module rime_acq_tb;
     logic [8:0]  other_samples [0:SNAPSHOT_SAMPLES-1];
     logic [32:0] setup_words [0:MAX_SETUP_WORDS-1];
     logic [72:0] beat_words [0:MAX_BEATS-1];
+    logic [2:0]  replica_codes [0:SNAPSHOT_SAMPLES-1];
+    logic [2:0]  other_replica [0:SNAPSHOT_SAMPLES-1];
 
     function automatic bit file_exists(string path);
         int handle;
@@ -269,16 +271,21 @@ module rime_acq_tb;
         string base;
         int words;
         base = {"tb/vectors/", name};
-        if (!file_exists({base, ".samples.hex"}) || !file_exists({base, ".setup.hex"}) || !file_exists({base, ".expect.hex"})) begin
+        if (!file_exists({base, ".samples.hex"}) || !file_exists({base, ".setup.hex"}) || !file_exists({base, ".expect.hex"})
+            || !file_exists({base, ".replica.hex"})) begin
             $display("BENCH FAIL vectors of case %s are missing in tb/vectors", name);
             $fatal(1, "BENCH FAIL missing vectors");
         end
         if (into_other) begin
             for (int n = 0; n < SNAPSHOT_SAMPLES; n++) other_samples[n] = 9'h100;
+            for (int n = 0; n < SNAPSHOT_SAMPLES; n++) other_replica[n] = 3'h4;
             $readmemh({base, ".samples.hex"}, other_samples);
+            $readmemh({base, ".replica.hex"}, other_replica);
         end else begin
             for (int n = 0; n < SNAPSHOT_SAMPLES; n++) sample_words[n] = 9'h100;
+            for (int n = 0; n < SNAPSHOT_SAMPLES; n++) replica_codes[n] = 3'h4;
             $readmemh({base, ".samples.hex"}, sample_words);
+            $readmemh({base, ".replica.hex"}, replica_codes);
         end
         // Words that the files leave alone keep bit 32 or bit 72 set, which no vector has
         for (int n = setup_base; n < MAX_SETUP_WORDS; n++) setup_words[n] = {1'b1, 32'h0};
@@ -288,6 +295,10 @@ module rime_acq_tb;
         for (int n = 0; n < SNAPSHOT_SAMPLES; n++) begin
             if ((into_other ? other_samples[n][8] : sample_words[n][8]) !== 1'b0) begin
                 $display("BENCH FAIL %s.samples.hex holds fewer than %0d samples", name, SNAPSHOT_SAMPLES);
+                $fatal(1, "BENCH FAIL short vectors");
+            end
+            if ((into_other ? other_replica[n] : replica_codes[n]) > 3'd2) begin
+                $display("BENCH FAIL %s.replica.hex holds fewer than %0d codes", name, SNAPSHOT_SAMPLES);
                 $fatal(1, "BENCH FAIL short vectors");
             end
         end
@@ -421,6 +432,8 @@ module rime_acq_tb;
     logic [7:0] burst_tag [0:MAX_BURSTS-1];
     longint     burst_seen [0:MAX_BURSTS-1];
     longint     burst_last_seen [0:MAX_BURSTS-1];
+    bit         burst_cut_ok [0:MAX_BURSTS-1];
+    int         burst_cut_beats [0:MAX_BURSTS-1];
     int         burst_count = 0;
     int         burst_head = 0;
     int         beat_position = 0;
@@ -441,6 +454,8 @@ module rime_acq_tb;
         burst_tag[burst_count] = tag;
         burst_seen[burst_count] = -1;
         burst_last_seen[burst_count] = -1;
+        burst_cut_ok[burst_count] = 1'b0;
+        burst_cut_beats[burst_count] = 0;
         burst_count++;
     endfunction
 
@@ -476,7 +491,11 @@ module rime_acq_tb;
             end
             idle_cycles_checked++;
             if (beat_position != 0) begin
-                fail($sformatf("report burst cut after %0d beats", beat_position));
+                if (burst_unexpected || !burst_cut_ok[burst_head]) begin
+                    fail($sformatf("report burst cut after %0d beats", beat_position));
+                end else begin
+                    burst_cut_beats[burst_head] = beat_position;
+                end
                 if (!burst_unexpected) burst_head++;
                 beat_position = 0;
             end
@@ -532,6 +551,77 @@ module rime_acq_tb;
         while (burst_head < burst_count || beat_position != 0) @(posedge clk);
     endtask
 
+    // Report port order: ranks 0 to 3 on consecutive cycles, rpt_last on the fourth beat only, and no beat at
+    // an edge where the reset model holds the core in reset. A burst may only be cut by a core reset.
+    int port_beat = 0;
+    bit reset_model_at_edge = 1'b0;
+    int bursts_cut = 0;
+
+    always @(posedge clk) reset_model_at_edge = core_release !== 1'b1;
+
+    function automatic void report_order_monitor();
+        if (rpt_valid === 1'b1) begin
+            if (reset_model_at_edge) fail($sformatf("report beat rank %0d registered at an edge in core reset", rpt_rank));
+            if (int'(rpt_rank) != port_beat) fail($sformatf("beat %0d of a report burst has rank %0d", port_beat, rpt_rank));
+            if (rpt_last !== (port_beat == 3)) fail($sformatf("rpt_last %b on beat %0d of a report burst (rank %0d)", rpt_last, port_beat, rpt_rank));
+            port_beat++;
+        end else begin
+            if (port_beat != 0 && port_beat != 4) begin
+                bursts_cut++;
+                if (!reset_model_at_edge) fail($sformatf("report burst cut after %0d beats without a core reset", port_beat));
+            end
+            port_beat = 0;
+        end
+    endfunction
+
+    always @(posedge sample_tick) begin
+        if (core_checks_on) report_order_monitor();
+    end
+
+    // Expectations that tb/rime_acq_probes.sv checks against the design's internal signals on the RTL
+
+    // Preload plan of each search; other selects the replica of the case loaded into other_samples
+    localparam int MAX_PLANS = 16;
+    bit          plan_other [0:MAX_PLANS-1];
+    logic [31:0] plan_size [0:MAX_PLANS-1];
+    int          plans_opened = 0;
+    int          plans_closed = 0;
+
+    function automatic void check_preloads_done();
+        if (plans_closed < plans_opened) plans_closed++;
+    endfunction
+
+    function automatic void expect_preloads(bit other, logic [31:0] size);
+        check_preloads_done();
+        if (plans_opened == MAX_PLANS) begin
+            fail("too many preload plans");
+            return;
+        end
+        plan_other[plans_opened] = other;
+        plan_size[plans_opened] = size;
+        plans_opened++;
+    endfunction
+
+    // Last CONTROL write that starts a command, for the crossing latencies
+    real control_write_time = -1.0;
+
+    // Edge of the last report beat of the SEARCH in search_prn, where core BUSY must fall
+    longint busy_fall_expected = -1;
+
+    // Ring edge at which the bench expects a refusal's error bits to be set
+    longint refusal_predicted = -1;
+
+    // Short core reset after a take: the predicted take edge, the offset and the ERR_DROPPED read afterwards
+    longint take_predicted = -1;
+    int     take_reset_offset = -1;
+    bit     take_reset_dropped = 1'b0;
+    int     take_reset_trials = 0;
+
+    // Edges after a reset in which the core must stay idle
+    longint quiet_from = -1;
+    longint quiet_until = -1;
+
+    bit run_closing = 1'b0;
     // Ring drive: bytes change on falling edges of ring_clk; ring_kind tells the monitor what leaves the node
     logic [7:0] frame_bytes [0:15];
     int         frame_kinds [0:15];
@@ -589,6 +679,7 @@ module rime_acq_tb;
         ring_send(6, d3_edge < 0 ? -1 : d3_edge - 6, 1'b1);
         write_edge = last_frame_edge;
         write_time = ring_edge_time(last_frame_edge);
+        if (address == REG_CONTROL && data[1:0] != CMD_CLEAR[1:0] && !clk_hold) control_write_time = write_time;
     endtask
 
     task automatic ring_write(logic [6:0] address, logic [31:0] data);
@@ -812,6 +903,7 @@ module rime_acq_tb;
         $display("checks: %0d report beats, %0d idle report cycles, %0d STATUS reads, %0d register reads, %0d ring bytes",
                  beats_checked, idle_cycles_checked, status_checks, register_checks, ring_bytes_checked);
         $display("handshake: PENDING cleared within %0d STATUS reads after every command", pending_reads_max);
+        $display("checks: %0d report bursts cut by a core reset", bursts_cut);
     endtask
 
     // Pass k's last read address and its first report beat, for an ACQUIRE whose last sample was taken at last_sample
@@ -899,6 +991,7 @@ module rime_acq_tb;
 
         // Samples ahead of the snapshot only count in SNAP_START
         feed_junk(37, 3);
+        expect_preloads(1'b0, setup_words[3][31:0]);
         acquire_known(passes, 0, 1'b1, last_sample);
         $display("%s: snapshot complete at cycle %0d, %0d passes over %0d bins from pass %0d", name, last_sample, passes, bin_count, pass_first);
 
@@ -916,6 +1009,7 @@ module rime_acq_tb;
             end
         join
         wait_bursts_done();
+        check_preloads_done();
         wait_cycle(final_beat + 200);
         check_status("after the last report", 0, PHASE_IDLE, 0, 1);
         check_snap_start("after the search");
@@ -951,13 +1045,16 @@ module rime_acq_tb;
 
         stage = "ACQUIRE PRN 1";
         write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, int'(setup_words[3][15:8]), 1));
+        expect_preloads(1'b0, register_model[REG_SEARCH_SIZE]);
         acquire_known(1, 0, 1'b0, last_sample);
         wait_bursts_done();
+        check_preloads_done();
         wait_cycle(burst_last_seen[0] + 200);
         check_status("ACQUIRE done", 0, PHASE_IDLE, 0, 1);
 
         stage = "SEARCH PRN 2";
         write_setup(setup_words[8][31:0], setup_words[9][31:0], setup_words[10][31:0], setup_words[11][31:0]);
+        expect_preloads(1'b1, setup_words[11][31:0]);
         command(CMD_SEARCH);
         search_cycle = longint'($floor(clk_coordinate(write_time)));
         expect_burst(BURST_WINDOW, search_cycle, search_cycle + 3 * PASS_CYCLES + 20000, 1'b0, 512, tag_model);
@@ -969,7 +1066,37 @@ module rime_acq_tb;
         if (status[0] != 1'b1 || (int'(status[2:1]) != PHASE_CODE_LOAD && int'(status[2:1]) != PHASE_SEARCH)) begin
             fail($sformatf("SEARCH taken: STATUS 0x%08h, expected BUSY with code load or search", status));
         end
+
+        // Commands while the SEARCH runs are refused, and its reports and preloads go on with its own set-up
+        stage = "busy during SEARCH";
+        wait_phase(PHASE_SEARCH, 400, "SEARCH running");
+        write_setup(setup_words[0][31:0], ~setup_words[9][31:0], setup_words[10][31:0] + 32'd1049601, search_size(3, 0, 0));
+        command(CMD_SEARCH);
+        error_model[ERR_BUSY] = 1'b1;
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("SEARCH with PASS_COUNT 0 while searching", 1, PHASE_SEARCH, 0, 1);
+        clear_errors();
+        command(CMD_ACQUIRE);
+        error_model[ERR_BUSY] = 1'b1;
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("ACQUIRE with PASS_COUNT 0 while searching", 1, PHASE_SEARCH, 0, 1);
+        clear_errors();
+        write_register(REG_SEARCH_SIZE, search_size(2, 0, 3));
+        command(CMD_SEARCH);
+        error_model[ERR_BUSY] = 1'b1;
+        check_status("SEARCH while searching", 1, PHASE_SEARCH, 0, 1);
+        clear_errors();
+        command(CMD_ACQUIRE);
+        error_model[ERR_BUSY] = 1'b1;
+        check_status("ACQUIRE while searching", 1, PHASE_SEARCH, 0, 1);
+        clear_errors();
+        check_setup_registers("set-up written while searching");
+        $display("search_prn: four commands refused as busy before report %0d of %0d of the SEARCH", burst_head - 1, passes);
+
         wait_bursts_done();
+        check_preloads_done();
+        // BUSY is registered 0 at the edge that registers the last beat, as the sequencer's drain count intends
+        busy_fall_expected = burst_last_seen[burst_count - 1];
         wait_cycle(burst_last_seen[burst_count - 1] + 200);
         check_status("SEARCH done", 0, PHASE_IDLE, 0, 1);
         $display("search_prn: SEARCH's first report %0d cycles after the command, %0d passes spaced %0d cycles, beats match",
@@ -1026,9 +1153,47 @@ module rime_acq_tb;
         end
     endtask
 
+    // Ring edge at which a refusal sets its error bits, for a request already waiting when clk resumes. The
+    // core takes it at the fourth clk edge, and the acknowledge needs two ring edges, the answer and the
+    // refusal one more each.
+    function automatic longint refusal_edge_after(real release_time);
+        real take_time;
+        take_time = release_time + 3.5 * clk_period;
+        return longint'($floor((take_time - RING_ORIGIN) / RING_PERIOD)) + 2 + 3;
+    endfunction
+
+    // SEARCH without a snapshot held at the core, released release_before ring periods ahead of a CLEAR's d3
+    task automatic clear_against_refusal(real release_before, output bit collided);
+        longint clear_edge;
+        longint refusal_edge;
+        @(negedge clk);
+        clk_hold = 1'b1;
+        #2.0;
+        ring_write(REG_CONTROL, CMD_SEARCH);
+        clear_edge = write_edge + 12;
+        refusal_edge = refusal_edge_after(ring_edge_time(clear_edge) - release_before * RING_PERIOD);
+        refusal_predicted = refusal_edge;
+        fork
+            ring_write_at(REG_CONTROL, CMD_CLEAR, clear_edge);
+            begin
+                #(ring_edge_time(clear_edge) - release_before * RING_PERIOD - $realtime);
+                clk_hold = 1'b0;
+            end
+        join
+        ring_idle(4);
+        wait_not_pending();
+        collided = refusal_edge == clear_edge;
+        error_model = 6'd0;
+        error_model[ERR_NO_SNAPSHOT] = refusal_edge >= clear_edge;
+        check_status($sformatf("refusal at ring edge %0d, CLEAR at %0d", refusal_edge, clear_edge), 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+    endtask
+
     // Refused commands, each with its own error and no other effect
     task automatic test_refusals();
         int beats;
+        int collisions;
+        bit collided;
         longint last_sample;
         logic [31:0] good_size;
         logic [31:0] snap_start;
@@ -1117,6 +1282,14 @@ module rime_acq_tb;
         check_status("ABORT after capture", 0, PHASE_IDLE, 0, 1);
         check_snap_start("first snapshot");
 
+        // ERR_NO_SNAPSHOT was cleared after the SEARCH while capturing, so a size refusal shows alone
+        stage = "size refusal with a snapshot";
+        write_register(REG_SEARCH_SIZE, search_size(1, 0, 0));
+        command(CMD_SEARCH);
+        error_model[ERR_SIZE] = 1'b1;
+        check_status("SEARCH with PASS_COUNT 0 and a snapshot", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+
         // ACQUIRE aborted half way leaves no snapshot to search
         stage = "aborted capture";
         write_register(REG_SEARCH_SIZE, good_size);
@@ -1160,6 +1333,17 @@ module rime_acq_tb;
         command(CMD_ABORT);
         check_status("ABORT", 0, PHASE_IDLE, 0, 1);
         clear_errors();
+
+        // The refused SEARCH is held at the core until a planned time, so that its refusal reaches the ring
+        // at the edge of a CLEAR for one of the release times
+        stage = "CLEAR on the edge of a refusal";
+        collisions = 0;
+        for (int n = 0; n < 16; n++) begin
+            clear_against_refusal(1.0 + 0.5 * real'(n), collided);
+            collisions += collided;
+        end
+        if (collisions == 0) fail("no CLEAR met a refusal at its ring edge");
+        $display("refusals: %0d of 16 CLEARs at the ring edge of a refusal left the new error set", collisions);
         check_status("final", 0, PHASE_IDLE, 0, 1);
         $display("refusals: no snapshot, zero counts, four size limits, busy, pending and aborted capture each refused alone");
     endtask
@@ -1335,12 +1519,57 @@ module rime_acq_tb;
         join
     endtask
 
+    // ACQUIRE, then a 4 ns core reset offset edges after the core's take. The request rises at the ring
+    // edge after d3 and the core takes it at its fourth edge after that.
+    task automatic acquire_take_then_reset(int offset);
+        longint take_edge;
+        ring_write(REG_CONTROL, CMD_ACQUIRE);
+        take_edge = longint'($floor(clk_coordinate(write_time + RING_PERIOD))) + 4;
+        take_predicted = take_edge;
+        take_reset_offset = offset;
+        fork
+            ring_idle(4);
+            begin
+                wait_cycle(take_edge + offset);
+                #(0.3 * clk_period);
+                rst_n = 1'b0;
+                snap_valid_model = 1'b0;
+                tag_model = 8'd0;
+                snap_start_model = 0;
+                #4.0;
+                rst_n = 1'b1;
+            end
+        join
+    endtask
+
+    // The ACQUIRE cut by the reset never runs again: no capture, no search and no report afterwards.
+    // Whether the ring still held the request when it saw core_ready low is not seen at the ports, so
+    // ERR_DROPPED is left open here.
+    task automatic check_take_then_reset(int offset);
+        acquire_take_then_reset(offset);
+        wait_core_ready(40, "after the short reset");
+        error_unknown[ERR_DROPPED] = 1'b1;
+        check_status($sformatf("4 ns reset %0d edges after the take", offset), 0, PHASE_IDLE, 0, 1);
+        take_reset_dropped = last_status[16 + ERR_DROPPED];
+        take_reset_trials++;
+        $display("core_reset: 4 ns reset %0d edges after the take, ERR_DROPPED %0d", offset, take_reset_dropped);
+        quiet_from = cycle;
+        quiet_until = cycle + 3000;
+        wait_cycle(quiet_until);
+        feed_junk(100, 3);
+        check_status("later", 0, PHASE_IDLE, 0, 1);
+        clear_errors();
+    endtask
+
     // Core reset alone: mid-search, mid-capture, in each handshake phase, and a 5 ns pulse
     task automatic test_core_reset();
         int beats;
         real latency;
         longint last_sample;
+        longint search_cycle;
+        int cut_index;
         int stream_count;
+        int take_offsets [0:5] = '{1, 2, 4, 6, 9, 12};
 
         load_case("workload", 0, 0, 1'b0, beats);
         arm_watchdog(300000);
@@ -1387,6 +1616,25 @@ module rime_acq_tb;
         check_status("search after core reset", 0, PHASE_IDLE, 0, 1);
         check_snap_start("snapshot after core reset");
 
+        // A core reset that falls after rank 0 cuts the burst, with no rpt_last and no beat after it
+        stage = "core reset in report burst";
+        command(CMD_SEARCH);
+        search_cycle = longint'($floor(clk_coordinate(write_time)));
+        expect_burst(BURST_WINDOW, search_cycle, search_cycle + 2 * PASS_CYCLES, 1'b0, 0, tag_model);
+        burst_cut_ok[burst_count - 1] = 1'b1;
+        cut_index = burst_count - 1;
+        check_status("SEARCH for the cut report", 1, ANY, 0, 1);
+        while (!(rpt_valid === 1'b1 && rpt_rank == 2'd0)) @(posedge sample_tick);
+        core_reset_assert();
+        repeat (20) @(negedge clk);
+        core_reset_release(0);
+        if (burst_head != cut_index + 1 || burst_cut_beats[cut_index] == 0) fail("the core reset did not cut the report burst");
+        $display("core_reset: report burst cut after %0d beats", burst_cut_beats[cut_index]);
+        wait_core_ready(40, "after reset in report burst");
+        check_status("after reset in report burst", 0, PHASE_IDLE, 0, 1);
+        repeat (PASS_CYCLES) @(posedge clk);
+        check_status("no report after the cut", 0, PHASE_IDLE, 0, 1);
+
         // Handshake phases: request pending, request taken, acknowledged
         stage = "reset with request pending";
         acquire_with_core_reset(0.0, 200.0);
@@ -1411,6 +1659,9 @@ module rime_acq_tb;
         stage = "short reset with request pending";
         acquire_with_core_reset(0.0, 5.0);
         check_no_rerun("5 ns reset with request pending", 1);
+
+        stage = "short reset after the take";
+        foreach (take_offsets[n]) check_take_then_reset(take_offsets[n]);
 
         stage = "command after the resets";
         command(CMD_ACQUIRE);
@@ -1697,6 +1948,8 @@ module rime_acq_tb;
         stage = "end";
         wait_bursts_done();
         if (burst_head != burst_count) fail("expected report bursts still outstanding");
+        check_preloads_done();
+        run_closing = 1'b1;
         ring_idle(2);
         print_summary();
         if (error_count == 0) begin

@@ -14,10 +14,10 @@ VERILATOR ?= verilator
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles
+.PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes
 
 # The inputs are checked as given and never rebuilt from here
-verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles
+verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes
 
 # scan shift through every chain of the database's netlist
 verify-scan:
@@ -55,3 +55,41 @@ verify-withdrawn:
 # bench pass cycles against the model's
 verify-cycles:
 	$(PYTHON) verify/pass_cycles.py --report $(BENCH_REPORT)
+
+# The sign-off bench with checks on internal signals bound in, every run of design.json on the RTL.
+# A run passes when it exits 0, prints no BENCH FAIL and its last line, Verilator's report aside, is BENCH PASS.
+PROBES_OUT ?= $(VERIFY_OUT)/probes
+PROBES_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--output-groups 4 --output-split-cfuncs 1000 -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1 OBJCACHE="
+# The bench's main task becomes one very large C++ function, which takes minutes to compile with -O1.
+# Without optimization the build is about a minute and each run stays under 20 s.
+PROBES_PERIOD = $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'
+PROBES_RUNS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+verify-probes:
+	@mkdir -p $(PROBES_OUT)
+	rm -f $(PROBES_OUT)/run.*
+	$(VERILATOR) $(PROBES_FLAGS) --Mdir $(PROBES_OUT)/obj --prefix Vbench --top-module rime_acq_tb -o bench \
+		-Itb -Irtl -I. $(sort $(wildcard tb/models/*.v tb/models/*.sv)) $(RTL) tb/rime_acq_tb.sv tb/rime_acq_probes.sv \
+		> $(PROBES_OUT)/build.log 2>&1 || { tail -40 $(PROBES_OUT)/build.log; exit 1; }
+	$(PROBES_RUNS) > $(PROBES_OUT)/runs.txt
+	period=$$($(PROBES_PERIOD)); \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d + | tr ' ' ,); \
+		{ timeout $(VERIFY_TIMEOUT) $(PROBES_OUT)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$$period \
+			> $(PROBES_OUT)/run.$$name.log 2>&1; echo $$? > $(PROBES_OUT)/run.$$name.exit; } & \
+	done < $(PROBES_OUT)/runs.txt; \
+	wait
+	status=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d + | tr ' ' ,); \
+		log=$(PROBES_OUT)/run.$$name.log; code=$$(cat $(PROBES_OUT)/run.$$name.exit); \
+		last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+		if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "PASS  $$name"; \
+		else \
+			echo "FAIL  $$name (exit $$code)"; grep 'BENCH FAIL' $$log | head -n 5; status=1; \
+		fi; \
+	done < $(PROBES_OUT)/runs.txt; \
+	exit $$status
