@@ -47,13 +47,13 @@ if errors:
 result.write(gds_file)
 print(f"[INFO] {gds_file}: {sum(1 for _ in result.each_cell())} cells")
 
-# picture of the routed block: the signal layers M2 to M7 and the outlines
+# picture of the routed block: the signal layers M2 to M7 and the die outline
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
 view.load_layer_props(layer_properties)
 layer = view.begin_layers()
 while not layer.at_end():
-    layer.current().visible = layer.current().source_layer in (20, 30, 40, 50, 60, 70, 100, 235)
+    layer.current().visible = layer.current().source_layer in (20, 30, 40, 50, 60, 70, 235)
     layer.next()
 view.max_hier()
 view.zoom_fit()

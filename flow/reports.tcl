@@ -30,6 +30,11 @@ proc stage_report {stage_dir corners} {
     }
     puts $summary [format "cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt \
         [expr {100.0 * $slvt / $cells}]]
+
+    set slews [lmap pin [get_pins -of_objects [all_registers] -filter "is_register_clock==1"] {
+        get_property $pin slew_max
+    }]
+    puts $summary [format "register clock pins: worst slew %.1f ps" [tcl::mathfunc::max {*}$slews]]
     close $summary
 
     report_design_area >> $stage_dir/summary.txt
