@@ -97,6 +97,8 @@ clean:
 
 # verification
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: test ci model-test vectors bench early
 
@@ -130,7 +132,7 @@ include verify/verify.mk
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run signoff/rime_acq.toml --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run signoff/rime_acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k verify DB=$(BUILD)/final/rime_acq.odb DEF=$(BUILD)/final/rime_acq.def \
 		NETLIST=$(BUILD)/final/rime_acq.v GDS=$(BUILD)/final/rime_acq.gds \
 		BENCH_REPORT=$(SIGNOFF_OUT)/full/report.json || status=1; \

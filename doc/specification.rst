@@ -803,8 +803,10 @@ Floorplan. The remaining budgets are these.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8f2bd9f, the last change to rtl/. The clock tree and global route of
-that RTL meet setup and hold at both corners (runs/04_clock_tree.rst and runs/05_global_route.rst)
-and the bench covers 99.3% of its lines and 99.2% of its branches, so no run called for a further
-change. A later change to rtl/ needs a reason from a report, a review or a failing test, and is
-recorded in runs/ with it.
+The RTL was frozen at commit 8f2bd9f, after the clock tree and global route of that RTL met setup
+and hold at both corners (runs/04_clock_tree.rst and runs/05_global_route.rst). A later change to
+rtl/ needs a reason from a report, a review or a failing test, and is recorded in runs/ with it.
+
+One change has been made since, at commit e01b093, for row 14 of the design review: the reset
+synchronizers gained two plain flops each, so that a reset is asserted on a clock edge. The frozen
+RTL is now that commit's. The rebuild of the layout from it is runs/08_rebuild_to_route.rst.

@@ -32,19 +32,122 @@ proc cell_masters {} {
     return $masters
 }
 
+# Clock pins with a slow edge
+# Sign-off holds register clock pins to 60 ps at the typical corner, which is about 63 ps at the
+# slow one. Where the legalizer left a leaf buffer far from its registers, the wire makes the edge
+# slow, so such a buffer is moved to the middle of its loads.
+set slew_limit 55.0
+set far_drivers {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==1"] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match BUF* [[$inst getMaster] getName]] && $inst ni $far_drivers} {
+        lappend far_drivers $inst
+    }
+}
+
+# Loads with a slow edge
+# On the routed wires a long branch of the scan-enable tree is slower at its far loads than the
+# estimates at global route showed, because M2 and M3 are resistive. The loads of such a net that
+# are near the limit go behind a new buffer at their centroid, one for each side of the driver.
+# Slew is judged with scan_en free, since the scan-enable tree is timed in shift.
+set slew_misses [sta::max_slew_violation_count]
+with_output_to_variable violators { report_check_types -max_slew -violators }
+set slow_nets {}
+foreach line [split $violators "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {$net ni $slow_nets} {
+            lappend slow_nets $net
+        }
+    }
+}
+
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    return [list $x $y]
+}
+
+set split_groups {}
+foreach net $slow_nets {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        error "eco: net $net with a slew miss has [llength $driver] drivers"
+    }
+    set driver_x [lindex [pin_location $driver] 0]
+    set sides [dict create]
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+        if {[get_property $pin slew_max] <= 260.0} continue
+        lassign [pin_location $pin] x y
+        dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list [get_full_name $pin] $x $y]
+    }
+    dict for {side loads} $sides {
+        lappend split_groups [list $net $side $loads]
+    }
+}
+
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-puts "eco: $setup_misses setup and $hold_misses hold endpoints to repair"
+puts "eco: $setup_misses setup, $hold_misses hold and $slew_misses slew misses to repair,\
+    [llength $far_drivers] clock buffers to move"
 
-if {$setup_misses + $hold_misses > 0} {
+if {$setup_misses + $hold_misses + $slew_misses + [llength $far_drivers] > 0} {
     remove_fillers
     set before [cell_masters]
+
+    # The tree builder's dummy loads (cells whose output drives nothing) go along with the buffer
+    set moved {}
+    foreach inst $far_drivers {
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        set dummies {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set outputs [lmap pin [$load getITerms] {
+                expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? 1 : 0}
+            }]
+            if {1 ni $outputs} {
+                lappend dummies $load
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+        foreach cell [concat [list $inst] $dummies] {
+            $cell setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+            lappend moved $cell
+        }
+        puts "eco: [$inst getName] moved to the middle of its $loads registers"
+    }
 
     # The router follows the nets that the repair changes from here on
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
 
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach group $split_groups {
+        lassign $group net side loads
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set count [llength $loads]
+        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        incr index
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [lmap load $loads {lindex $load 0}]] \
+            -location $location -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+        puts "eco: $count loads of $net ($side) behind a buffer at $location"
+    }
     repair_timing -setup -setup_margin 0
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     repair_timing -hold -hold_margin 3 -max_buffer_percent 5
@@ -54,7 +157,8 @@ if {$setup_misses + $hold_misses > 0} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+                || $inst in $moved} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -68,22 +172,53 @@ if {$setup_misses + $hold_misses > 0} {
     }
     puts "eco: [llength $changed] cells added or resized"
 
-    # Every net on a changed cell loses its wires and is routed again
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
-                lappend nets [$net getName]
-                if {[$net getWire] ne "NULL"} {
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
+
+    # After an incremental global route the router assigns tracks to every net again, and on the
+    # access points kept in the database it stopped with DRT-1231 on a pin far from any change.
+    # So every signal wire goes, the access points are found afresh, and the block is routed as
+    # in the routing stage.
+    set nets 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+        }
+    }
+    puts "eco: wires of $nets nets removed"
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+
+    # Should a pin still lose its access point (DRT-1231), the nets of its cell are routed again
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $stage_dir/drc.rpt -save_guide_updates -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt == 3 || ![llength $pins]} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: no instance $name for the pin without access"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
+            puts "eco: nets of [$inst getName] routed again, attempt [expr {$attempt + 1}]"
         }
     }
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-    puts "eco: [llength $nets] nets routed again"
-    detailed_route -output_drc $stage_dir/drc.rpt -save_guide_updates -verbose 1
     if {![design_is_routed]} {
         error "eco: nets left unrouted"
     }
