@@ -29,20 +29,24 @@ routing stage. It converged in 38 minutes at 8 threads::
     [INFO DRT-0199]   Number of violations = 8.         (3)
     [INFO DRT-0199]   Number of violations = 0.         (4)
 
-==================  ===================  ===================
-item                routed (run 08)      after the ECO
-==================  ===================  ===================
-setup WNS at SS     +43.0 ps             +45.4 ps
-hold at SS          +17.2 ps             +17.5 ps
-hold at FF          +2.2 ps              +4.1 ps
-cells               53,395               53,407
-slew misses         61 pins at SS        61 pins at SS
-==================  ===================  ===================
+==================  ======================  ======================
+item                routed (run 08)         after the ECO
+==================  ======================  ======================
+setup WNS at SS     +43.0 ps                +45.4 ps
+hold at SS          +17.2 ps                +17.5 ps
+hold at FF          +2.2 ps                 +4.1 ps
+cells               53,395                  53,407
+slew misses (SE)    60 SS, 71 TT, 183 FF    0 SS, 7 TT, 61 FF
+==================  ======================  ======================
 
-The nine nets were mended, but the new route made other branches of the scan-enable tree just as
-slow (``g_group[6]`` lanes 13 to 15, the snapshot write address), so the count did not fall::
+The timing figures are the flow's own reports, on one extraction for both corners. The slew counts
+are the sign-off command's (``electrical``), on the routed database of run 08 and on the final
+database of run 10.
 
-    g_group[6].u_group.g_lane[15].u_lane.shadow[17]_reg/SE  320.00  341.02  -21.02 (VIOLATED)
+The nine nets were mended, but the new route made other branches of the scan-enable tree slow
+(``g_group[6]`` lanes 13 to 15, the snapshot write address), so misses remain at TT and FF::
+
+    fail slew/func/FF: 61 pins over; worst g_group[6].u_group.g_lane[15].u_lane.shadow[17]_reg/SE 0.341 ns (at most 0.32)
 
 The cause is in the tree, not in these nets. Its branches were sized at placement and global route
 on estimates, and the routed M2 and M3 wires are slower. The next fix is to give the scan-enable
