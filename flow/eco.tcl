@@ -1,5 +1,5 @@
-# ECO on the routed database: repair what the extracted timing still misses, then route again
-set corners {slow fast}
+# ECO on the routed database: repair what the extracted timing still misses, and route the changed nets
+set corners {slow typical fast}
 source flow/corners.tcl
 source flow/reports.tcl
 
@@ -30,6 +30,18 @@ proc cell_masters {} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     return $masters
+}
+
+# Pins of every signal net that has wires
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
 }
 
 # Clock pins with a slow edge
@@ -88,14 +100,20 @@ foreach net $slow_nets {
     }
 }
 
-set setup_misses [sta::endpoint_violation_count max]
-set hold_misses [sta::endpoint_violation_count min]
-puts "eco: $setup_misses setup, $hold_misses hold and $slew_misses slew misses to repair,\
-    [llength $far_drivers] clock buffers to move"
+# Margins
+# The chip times this block flat or through its abstract, where hold reads a few ps worse than
+# here, so hold is repaired to 14 ps. Setup keeps 20 ps.
+set setup_margin 20.0
+set hold_margin 14.0
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew misses, %d clock buffers to move" \
+    $setup_worst $hold_worst $slew_misses [llength $far_drivers]]
 
-if {$setup_misses + $hold_misses + $slew_misses + [llength $far_drivers] > 0} {
+if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses > 0 || [llength $far_drivers] > 0} {
     remove_fillers
     set before [cell_masters]
+    set pins_before [net_pins]
 
     # The tree builder's dummy loads (cells whose output drives nothing) go along with the buffer
     set moved {}
@@ -148,9 +166,9 @@ if {$setup_misses + $hold_misses + $slew_misses + [llength $far_drivers] > 0} {
             -location $location -buffer_name eco_slew_$index -net_name eco_slew_net_$index
         puts "eco: $count loads of $net ($side) behind a buffer at $location"
     }
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
     # Only new and resized cells move, so the wires of the rest stay valid
@@ -172,53 +190,73 @@ if {$setup_misses + $hold_misses + $slew_misses + [llength $far_drivers] > 0} {
     }
     puts "eco: [llength $changed] cells added or resized"
 
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
-
-    # After an incremental global route the router assigns tracks to every net again, and on the
-    # access points kept in the database it stopped with DRT-1231 on a pin far from any change.
-    # So every signal wire goes, the access points are found afresh, and the block is routed as
-    # in the routing stage.
-    set nets 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr nets
+    # The wires of every net on a changed cell or with other pins than before go, and the
+    # router draws only those again
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-    puts "eco: wires of $nets nets removed"
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name [$block findNet $name]
+        }
+    }
+    set touched [dict values $touched]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
 
-    # Should a pin still lose its access point (DRT-1231), the nets of its cell are routed again
+    set log [open $stage_dir/eco_route.txt w]
+    puts $log "[llength $changed] cells added, resized or moved; [llength $touched] nets routed again"
+    foreach net $touched {
+        puts $log "  net [$net getName]"
+    }
+
+    # The router can stop with DRT-1231 on a pin of an untouched net, whose access point the
+    # database kept from the first route. The nets of that pin's cell are then routed again too.
     for {set attempt 1} {1} {incr attempt} {
+        set started [clock seconds]
         utl::teeStringBegin
         set failed [catch {
             detailed_route -output_drc $stage_dir/drc.rpt -save_guide_updates -verbose 1
         } message]
         set output [utl::teeStringEnd]
+        puts $log "attempt $attempt: [expr {[clock seconds] - $started}] s, [expr {$failed ? "stopped: $message" : "routed"}]"
         if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$attempt == 3 || ![llength $pins]} {
+        set pins [regexp -all -inline {[^\n]*Pin (\S+) does not have access point[^\n]*} $output]
+        if {$attempt == 5 || ![llength $pins]} {
+            close $log
             error $message
         }
         foreach {line pin} $pins {
+            puts $log "  $line"
             set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 set inst [$block findInst [string map {\\ {}} $name]]
             }
             if {$inst eq "NULL"} {
+                close $log
                 error "eco: no instance $name for the pin without access"
             }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
+                    puts $log "  net [$net getName] routed again"
                 }
             }
-            puts "eco: nets of [$inst getName] routed again, attempt [expr {$attempt + 1}]"
         }
     }
+    close $log
     if {![design_is_routed]} {
         error "eco: nets left unrouted"
     }

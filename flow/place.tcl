@@ -36,6 +36,8 @@ global_placement -density 0.60 -timing_driven -routability_driven
 # chains, stitched by location
 set lengths [scan_stitch $stage_dir/scan_chains.txt]
 puts "place: chains of $lengths flops"
+set buffers [scan_enable_tree]
+puts "place: scan-enable tree of $buffers buffers from the leaves up"
 
 # electrical repair and legalization
 estimate_parasitics -placement

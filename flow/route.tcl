@@ -1,5 +1,6 @@
 # Global route with repair, detailed route, fill and supplies
-set corners {slow fast}
+# The Liberty slew limit binds at the typical corner too, so all three are loaded for the repairs.
+set corners {slow typical fast}
 source flow/corners.tcl
 source flow/reports.tcl
 
@@ -25,15 +26,17 @@ file mkdir $stage_dir/global
 stage_report $stage_dir/global $corners
 
 # electrical and timing repair on global-route parasitics
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
 
 estimate_parasitics -global_routing
+# Detailed routing took up to 9 ps of hold from the global-route figures, and the ECO repairs
+# the rest to its own 14 ps, so the hold margin here is 15 ps.
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement

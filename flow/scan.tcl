@@ -270,3 +270,79 @@ proc scan_stitch {report} {
     close $stream
     return [lmap chain $chains {llength [lindex $chain 1]}]
 }
+
+# Split items {payload x y} into groups of at most $size, cutting along the longer side
+proc location_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set groups [expr {([llength $items] + $size - 1) / $size}]
+    set half [expr {[llength $items] * (($groups + 1) / 2) / $groups}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [location_groups [lrange $sorted $half end] $size]]
+}
+
+# Scan-enable tree
+# Left to repair_design, the enable became chains of BUFx24 that each drove 70 to 90 enables
+# over 20 um, and on the routed M2 and M3 wires the far enables reached the 320 ps slew limit.
+# The tree is built here by location instead: leaves of at most 16 enables a few microns
+# across, then levels of at most 12 buffers, up to the port buffer.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    foreach iterm [$enable getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set enable [[$inst findITerm Y] getNet]
+        }
+    }
+
+    set items {}
+    foreach iterm [$enable getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+    }
+
+    set levels {{16 BUFx4f_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L}}
+    set counts {}
+    foreach level $levels {
+        lassign $level size master_name
+        if {[llength $items] <= $size} break
+        set master [[ord::get_db] findMaster $master_name]
+        set depth [llength $counts]
+        set next {}
+        set index 0
+        foreach group [location_groups $items $size] {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 2]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            set buffer [odb::dbInst_create $block $master scan_enable_${depth}_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block scan_enable_net_${depth}_$index]
+            [$buffer findITerm Y] connect $net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $enable
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        lappend counts $index
+        set items $next
+    }
+    return $counts
+}

@@ -88,3 +88,16 @@ max = 20480
 [[goal]]
 figure = "bench_report_latency"
 max = 200
+
+# outline from 52% starting utilization, fixed at RTL freeze: 255.42 x 127.71 um die
+[[goal]]
+figure = "die_area_um2"
+min = 32500
+max = 32700
+
+# rectangle, 2:1, long east-west
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
