@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench vectors in tb/vectors from the reference model."""
+"""Writes the testbench vectors in tests/cases from the reference model."""
 
 import argparse
 import filecmp
@@ -262,7 +262,7 @@ def compare(generated, committed):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=None, help="LANES (default from rtl/rime_acq.sv, else 128)")
-    parser.add_argument("--out", type=Path, default=REPO / "tb" / "vectors")
+    parser.add_argument("--out", type=Path, default=REPO / "tests" / "cases")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     args = parser.parse_args(argv)
 

@@ -270,10 +270,10 @@ module rime_acq_tb;
     task automatic load_case(string name, int setup_base, int beat_base, bit into_other, output int beat_count);
         string base;
         int words;
-        base = {"tb/vectors/", name};
+        base = {"tests/cases/", name};
         if (!file_exists({base, ".samples.hex"}) || !file_exists({base, ".setup.hex"}) || !file_exists({base, ".expect.hex"})
             || !file_exists({base, ".replica.hex"})) begin
-            $display("BENCH FAIL vectors of case %s are missing in tb/vectors", name);
+            $display("BENCH FAIL vectors of case %s are missing in tests/cases", name);
             $fatal(1, "BENCH FAIL missing vectors");
         end
         if (into_other) begin
