@@ -130,8 +130,10 @@ include verify/verify.mk
 # checks on the final database. The checks run even when the command fails, so that every miss
 # of one run is seen.
 .PHONY: signoff
+# The bench report in function/ is the one that the faults of verify-cycles read.
 signoff: gds
 	status=0; \
+	$(SIGNOFF) run signoff/rime_acq.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function || status=1; \
 	$(SIGNOFF) run signoff/rime_acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k verify DB=$(BUILD)/final/rime_acq.odb DEF=$(BUILD)/final/rime_acq.def \
 		NETLIST=$(BUILD)/final/rime_acq.v GDS=$(BUILD)/final/rime_acq.gds \

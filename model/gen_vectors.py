@@ -128,12 +128,15 @@ def edges(lanes, states):
         Signal(1, passes * lanes - 1 - model.SAMPLES, 250.0, 1.0),
         Signal(1, first, 780.0, 0.80),
         Signal(1, last - 1, 720.0, 0.85),
+        Signal(1, first + 61, 250.0, 0.45),
     ]
     i, q = synthesize(signals, seed=202)
     setup = model.SearchSetup(states[1], frequency_word(250.0), frequency_word(500.0), 2, passes - 2, 2)
+    # Lane 61 is in the subgroup of lanes 60 to 63, which no other case's peak passes through
     expect = [
         (0, None, (0, first)),
         (0, None, (0, last - 1)),
+        (0, None, (0, first + 61)),
         (1, None, (0, last)),
         (1, None, (0, model.SAMPLES - 1)),
         (2, None, (1, first)),

@@ -86,3 +86,67 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes the reset ports straight to the flops for scan; the synchronizers are bypassed and out of the chains"
+
+# Faults for the project's own checks (make verify). Each runs on a copy of the project and its build,
+# which must hold the final, placed and floorplan databases and build/signoff/function/report.json.
+[[fault]]
+name = "scan_chain_bypass"
+build = "openroad -exit -no_init -threads 2 tests/faults/scan_chain_bypass.tcl"
+command = "make verify-scan DB=build/final/rime_acq.odb"
+says = "scan_shift: FAIL, chain 5"
+needs = ["build/final/rime_acq.odb", "build/place/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_chain_bypass_placed_check"
+build = "openroad -exit -no_init -threads 2 tests/faults/scan_chain_bypass.tcl"
+command = "make verify-floorplan DB=build/final/rime_acq.odb"
+says = "FAIL scan_chains"
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb", "build/place/scan_chains.txt"]
+
+[[fault]]
+name = "report_lost_reset"
+patch = "tests/faults/report_lost_reset.patch"
+command = "make verify-xcheck"
+says = "rpt_rank is xx"
+
+[[fault]]
+name = "combiner_moved"
+build = "openroad -exit -no_init -threads 2 tests/faults/combiner_moved.tcl"
+command = "make verify-floorplan DB=build/final/rime_acq.odb"
+says = "FAIL combiner_column"
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -exit -no_init -threads 2 tests/faults/slvt_swap.tcl"
+command = "make verify-cells DB=build/final/rime_acq.odb"
+says = "cell_mix: FAIL, SLVT share above 25.0%"
+needs = ["build/final/rime_acq.odb"]
+
+[[fault]]
+name = "withdrawn_netlist"
+build = "python3 tests/faults/withdrawn_netlist.py"
+command = "make verify-withdrawn NETLIST=build/final/rime_acq.v DEF=build/final/rime_acq.def GDS=build/final/rime_acq.gds"
+says = "kit: FAIL, 1 file(s) reference the withdrawn shape"
+needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime_acq.gds"]
+
+[[fault]]
+name = "withdrawn_gds"
+build = "/opt/eda/bin/python3 tests/faults/withdrawn_gds.py"
+command = "make verify-withdrawn NETLIST=build/final/rime_acq.v DEF=build/final/rime_acq.def GDS=build/final/rime_acq.gds"
+says = "withdrawn_gds: FAIL"
+needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime_acq.gds"]
+
+[[fault]]
+name = "model_pass_cycles"
+patch = "tests/faults/model_pass_cycles.patch"
+command = "make verify-cycles"
+says = "differ from the model's 20481"
+
+[[fault]]
+name = "reset_async_assert"
+patch = "tests/faults/reset_async_assert.patch"
+command = "make verify-probes"
+says = "not at a rising edge of clk"
+release = true

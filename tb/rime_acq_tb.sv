@@ -771,17 +771,29 @@ module rime_acq_tb;
     // CONTROL write, then STATUS until the request has been acknowledged
     int pending_reads_max = 0;
 
+    // PENDING falls 7 to 12 ring cycles after the core's take, which comes a ring cycle after d3. So a
+    // STATUS read whose command byte is taken within 8 ring edges of d3 must still show it.
+    localparam int PENDING_EARLIEST = 9;
+    longint pending_from_edge = -1;
+
     task automatic command(logic [31:0] code);
         command_no_wait(code);
+        if (code[1:0] != CMD_CLEAR[1:0]) pending_from_edge = write_edge;
         wait_not_pending();
     endtask
 
     task automatic wait_not_pending();
         logic [31:0] status;
         int count;
+        longint sample_edge;
         count = 0;
         do begin
             ring_read(REG_STATUS, status);
+            sample_edge = last_frame_edge - 4;
+            if (pending_from_edge >= 0 && !status[5] && sample_edge - pending_from_edge < PENDING_EARLIEST) begin
+                fail($sformatf("PENDING read 0 at ring edge %0d, %0d edges after d3 of the command", sample_edge, sample_edge - pending_from_edge));
+            end
+            pending_from_edge = -1;
             count++;
         end while (status[5] && count < 12);
         if (status[5]) fail($sformatf("PENDING still 1 after %0d STATUS reads", count));
@@ -837,12 +849,25 @@ module rime_acq_tb;
         last_status = status;
     endtask
 
+    // CORE_READY reads 1 at the earliest 3.5 ring cycles after a core reset ends, once the ring has seen
+    // core_ready rise and has dropped its acknowledge of the low
+    localparam real READY_EARLIEST = 3.5 * RING_PERIOD;
+    real core_reset_end_time = -1.0;
+
+    always @(posedge rst_n) core_reset_end_time = $realtime;
+
     task automatic wait_core_ready(int reads, string where);
         logic [31:0] status;
         int count;
+        real sample_time;
         count = 0;
         do begin
             ring_read(REG_STATUS, status);
+            sample_time = ring_edge_time(last_frame_edge - 4);
+            if (status[3] == 1'b1 && core_reset_end_time >= 0.0 && sample_time - core_reset_end_time < READY_EARLIEST) begin
+                fail($sformatf("%s: CORE_READY read 1 %0.2f ring cycles after the core reset ended", where,
+                               (sample_time - core_reset_end_time) / RING_PERIOD));
+            end
             count++;
         end while (status[3] != 1'b1 && count < reads);
         if (status[3] != 1'b1) fail($sformatf("%s: CORE_READY still 0 after %0d reads", where, count));
@@ -1016,6 +1041,30 @@ module rime_acq_tb;
         check_setup_registers("set-up after the search");
         $display("%s: %0d report bursts at their cycles and with the model's content", name, burst_head);
         if (with_figures) print_figures(last_sample, 0, passes);
+    endtask
+
+    // Zero samples give the same four reports in every pass, so a long search can be followed for two
+    // passes and then aborted. Six bins and 66 passes need bit 2 of the bin count and bit 6 of the pass count.
+    task automatic cut_long_searches();
+        logic [31:0] sizes [0:1];
+        longint search_cycle;
+        sizes[0] = search_size(6, 0, 1);
+        sizes[1] = search_size(1, 0, 66);
+        foreach (sizes[n]) begin
+            stage = $sformatf("SEARCH of %0d bins of %0d passes", sizes[n][7:0], sizes[n][23:16]);
+            arm_watchdog(4 * PASS_CYCLES * 3);
+            write_register(REG_SEARCH_SIZE, sizes[n]);
+            command(CMD_SEARCH);
+            search_cycle = longint'($floor(clk_coordinate(write_time)));
+            expect_burst(BURST_WINDOW, search_cycle, search_cycle + 2 * PASS_CYCLES, 1'b0, 0, tag_model);
+            expect_burst(BURST_FOLLOW, 0, 0, 1'b0, 0, tag_model);
+            wait_bursts_done();
+            wait_cycle(burst_last_seen[burst_count - 1] + 2000);
+            check_status("third pass", 1, PHASE_SEARCH, 0, 1);
+            command(CMD_ABORT);
+            check_status("ABORT in the third pass", 0, PHASE_IDLE, 0, 1);
+        end
+        $display("zeros: searches of 6 bins and of 66 passes still running in their third pass");
     endtask
 
     // ACQUIRE with PRN 1, then SEARCH of the same snapshot with PRN 2's set-up
@@ -1589,6 +1638,11 @@ module rime_acq_tb;
         check_status("ACQUIRE in core reset", 0, PHASE_IDLE, 0, 0);
         check_setup_registers("set-up written in core reset");
         write_register(REG_DOP_STEP, setup_words[2][31:0]);
+
+        // Released 11 ns after a ring edge, the first STATUS read takes its command byte 2.4 ring cycles
+        // later, before CORE_READY may show
+        @(posedge ring_clk);
+        #11.0;
         core_reset_release(0);
         wait_core_ready(40, "after core reset");
         check_status("after core reset", 0, PHASE_IDLE, 0, 1);
@@ -1936,7 +1990,10 @@ module rime_acq_tb;
         case (test_name)
             "workload":   test_vector_case("workload", 1'b1);
             "edges":      test_vector_case("edges", 1'b0);
-            "zeros":      test_vector_case("zeros", 1'b0);
+            "zeros": begin
+                test_vector_case("zeros", 1'b0);
+                cut_long_searches();
+            end
             "search_prn": test_search_prn();
             "refusals":   test_refusals();
             "abort":      test_abort();
