@@ -122,16 +122,19 @@ ci: test
 
 # clock trees, routing, ECO, GDS and hand-off views
 include flow/backend.mk
+include flow/views.mk
 
 # the project's own checks of what the sign-off command does not measure
 include verify/verify.mk
+include verify/abstract.mk
+include doc/integration.mk
 
-# The whole sign-off: every stage to GDS, the command in both modes, then the project's own
+# The whole sign-off: every stage to GDS and the hand-off views, the command in both modes, then the project's own
 # checks on the final database. The checks run even when the command fails, so that every miss
 # of one run is seen.
 .PHONY: signoff
 # The bench report in function/ is the one that the faults of verify-cycles read.
-signoff: gds
+signoff: gds views
 	status=0; \
 	$(SIGNOFF) run signoff/rime_acq.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function || status=1; \
 	$(SIGNOFF) run signoff/rime_acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \

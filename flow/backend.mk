@@ -1,10 +1,10 @@
-# Back end: clock trees, routing, ECO, GDS and hand-off views (included by the Makefile)
+# Back end: clock trees, routing, ECO and GDS (included by the Makefile)
 
 KLAYOUT ?= klayout
 BACKEND_TCL := flow/corners.tcl flow/reports.tcl
 SRAM_LEFS = $(shell awk '!/^#/ {print $$2}' $(KIT_MACROS))
 
-.PHONY: cts route eco gds views clean-backend
+.PHONY: cts route eco gds clean-backend
 
 # clock trees, SRAM clock tree, repair at both corners
 cts: $(BUILD)/cts/rime_acq.odb
@@ -60,20 +60,6 @@ $(BUILD)/final/rime_acq.gds: $(BUILD)/final/gds_inputs.sha
 		-rd def_file=$(BUILD)/final/rime_acq.def \
 		-rd gds_file=$@ -rd image_file=$(BUILD)/final/rime_acq.png \
 		2>&1 | tee $(BUILD)/final/gds.log; test $${PIPESTATUS[0]} -eq 0
-
-# hand-off views, one corner a session
-views: $(BUILD)/views/rime_acq_slow.lib $(BUILD)/views/rime_acq_fast.lib
-
-$(BUILD)/views/inputs.sha: flow/views.tcl $(BACKEND_TCL) $(SDC_FUNC) $(BUILD)/final/rime_acq.odb \
-		$(BUILD)/final/rime_acq.sdc FORCE
-	$(inputs)
-
-$(BUILD)/views/rime_acq_%.lib: $(BUILD)/views/inputs.sha
-	CORNER=$* STAGE_DIR=$(@D) DB_IN=$(BUILD)/final/rime_acq.odb SDC_FINAL=$(BUILD)/final/rime_acq.sdc \
-		$(OPENROAD_RUN) -log $(@D)/views_$*.log flow/views.tcl
-
-# The fast session waits for the slow one, so that a parallel make stays within THREADS
-$(BUILD)/views/rime_acq_fast.lib: $(BUILD)/views/rime_acq_slow.lib
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views

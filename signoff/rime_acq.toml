@@ -150,3 +150,27 @@ patch = "tests/faults/reset_async_assert.patch"
 command = "make verify-probes"
 says = "not at a rising edge of clk"
 release = true
+
+[[fault]]
+name = "view_of_another_corner"
+build = "cp build/views/rime_acq_SS.lib build/views/rime_acq_FF.lib"
+command = "make verify-abstract"
+says = "ABSTRACT FAIL"
+needs = ["build/views/rime_acq.v", "build/views/rime_acq_SS.spef", "build/views/rime_acq_FF.spef"]
+
+[[fault]]
+name = "views_driving_cell"
+patch = "tests/faults/views_driving_cell.patch"
+build = "make views"
+command = "make verify-abstract"
+says = "ABSTRACT FAIL"
+release = true
+
+# hand-off views, held to the ones that each whole run builds
+[[rebuilt]]
+committed = "views/rime_acq.lef"
+built = "build/views/rime_acq.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

@@ -17,7 +17,7 @@ VVP ?= vvp
 .PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes
 
 # The inputs are checked as given and never rebuilt from here
-verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes
+verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes verify-abstract
 
 # scan shift through every chain of the database's netlist
 verify-scan:

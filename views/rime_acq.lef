@@ -1,0 +1,1158 @@
+# Abstract of rime_acq, written by flow/views.tcl
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO rime_acq
+  FOREIGN rime_acq 0 0 ;
+  CLASS BLOCK ;
+  SIZE 255.42 BY 127.71 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  225.216 127.626 225.24 127.71 ;
+    END
+  END clk
+  PIN ring_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  197.856 127.626 197.88 127.71 ;
+    END
+  END ring_clk
+  PIN ring_in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  193.248 127.626 193.272 127.71 ;
+    END
+  END ring_in_data[0]
+  PIN ring_in_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  193.824 127.626 193.848 127.71 ;
+    END
+  END ring_in_data[1]
+  PIN ring_in_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  192.96 127.626 192.984 127.71 ;
+    END
+  END ring_in_data[2]
+  PIN ring_in_data[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  197.568 127.626 197.592 127.71 ;
+    END
+  END ring_in_data[3]
+  PIN ring_in_data[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  193.536 127.626 193.56 127.71 ;
+    END
+  END ring_in_data[4]
+  PIN ring_in_data[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  195.552 127.626 195.576 127.71 ;
+    END
+  END ring_in_data[5]
+  PIN ring_in_data[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  192.672 127.626 192.696 127.71 ;
+    END
+  END ring_in_data[6]
+  PIN ring_in_data[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  195.84 127.626 195.864 127.71 ;
+    END
+  END ring_in_data[7]
+  PIN ring_in_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  196.416 127.626 196.44 127.71 ;
+    END
+  END ring_in_valid
+  PIN ring_out_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  196.128 127.626 196.152 127.71 ;
+    END
+  END ring_out_data[0]
+  PIN ring_out_data[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  196.992 127.626 197.016 127.71 ;
+    END
+  END ring_out_data[1]
+  PIN ring_out_data[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  197.28 127.626 197.304 127.71 ;
+    END
+  END ring_out_data[2]
+  PIN ring_out_data[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  199.584 127.626 199.608 127.71 ;
+    END
+  END ring_out_data[3]
+  PIN ring_out_data[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  198.72 127.626 198.744 127.71 ;
+    END
+  END ring_out_data[4]
+  PIN ring_out_data[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  198.144 127.626 198.168 127.71 ;
+    END
+  END ring_out_data[5]
+  PIN ring_out_data[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  196.704 127.626 196.728 127.71 ;
+    END
+  END ring_out_data[6]
+  PIN ring_out_data[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  198.432 127.626 198.456 127.71 ;
+    END
+  END ring_out_data[7]
+  PIN ring_out_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  199.008 127.626 199.032 127.71 ;
+    END
+  END ring_out_valid
+  PIN ring_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  199.296 127.626 199.32 127.71 ;
+    END
+  END ring_rst_n
+  PIN rpt_bin[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 99.072 255.42 99.096 ;
+    END
+  END rpt_bin[0]
+  PIN rpt_bin[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 101.376 255.42 101.4 ;
+    END
+  END rpt_bin[1]
+  PIN rpt_bin[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 103.968 255.42 103.992 ;
+    END
+  END rpt_bin[2]
+  PIN rpt_bin[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 102.24 255.42 102.264 ;
+    END
+  END rpt_bin[3]
+  PIN rpt_bin[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 99.36 255.42 99.384 ;
+    END
+  END rpt_bin[4]
+  PIN rpt_bin[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 99.648 255.42 99.672 ;
+    END
+  END rpt_bin[5]
+  PIN rpt_bin[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 103.104 255.42 103.128 ;
+    END
+  END rpt_bin[6]
+  PIN rpt_bin[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 103.68 255.42 103.704 ;
+    END
+  END rpt_bin[7]
+  PIN rpt_delay[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 100.8 255.42 100.824 ;
+    END
+  END rpt_delay[0]
+  PIN rpt_delay[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 102.816 255.42 102.84 ;
+    END
+  END rpt_delay[10]
+  PIN rpt_delay[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 102.528 255.42 102.552 ;
+    END
+  END rpt_delay[11]
+  PIN rpt_delay[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 101.664 255.42 101.688 ;
+    END
+  END rpt_delay[12]
+  PIN rpt_delay[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 100.512 255.42 100.536 ;
+    END
+  END rpt_delay[13]
+  PIN rpt_delay[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 93.312 255.42 93.336 ;
+    END
+  END rpt_delay[14]
+  PIN rpt_delay[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 101.088 255.42 101.112 ;
+    END
+  END rpt_delay[1]
+  PIN rpt_delay[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 91.872 255.42 91.896 ;
+    END
+  END rpt_delay[2]
+  PIN rpt_delay[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 86.112 255.42 86.136 ;
+    END
+  END rpt_delay[3]
+  PIN rpt_delay[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 92.448 255.42 92.472 ;
+    END
+  END rpt_delay[4]
+  PIN rpt_delay[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 93.6 255.42 93.624 ;
+    END
+  END rpt_delay[5]
+  PIN rpt_delay[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 85.248 255.42 85.272 ;
+    END
+  END rpt_delay[6]
+  PIN rpt_delay[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 88.704 255.42 88.728 ;
+    END
+  END rpt_delay[7]
+  PIN rpt_delay[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 101.952 255.42 101.976 ;
+    END
+  END rpt_delay[8]
+  PIN rpt_delay[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 103.392 255.42 103.416 ;
+    END
+  END rpt_delay[9]
+  PIN rpt_last
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 85.824 255.42 85.848 ;
+    END
+  END rpt_last
+  PIN rpt_metric[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 90.432 255.42 90.456 ;
+    END
+  END rpt_metric[0]
+  PIN rpt_metric[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 95.04 255.42 95.064 ;
+    END
+  END rpt_metric[10]
+  PIN rpt_metric[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 93.024 255.42 93.048 ;
+    END
+  END rpt_metric[11]
+  PIN rpt_metric[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 92.16 255.42 92.184 ;
+    END
+  END rpt_metric[12]
+  PIN rpt_metric[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 88.416 255.42 88.44 ;
+    END
+  END rpt_metric[13]
+  PIN rpt_metric[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 84.384 255.42 84.408 ;
+    END
+  END rpt_metric[14]
+  PIN rpt_metric[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 84.96 255.42 84.984 ;
+    END
+  END rpt_metric[15]
+  PIN rpt_metric[16]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 83.232 255.42 83.256 ;
+    END
+  END rpt_metric[16]
+  PIN rpt_metric[17]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 83.808 255.42 83.832 ;
+    END
+  END rpt_metric[17]
+  PIN rpt_metric[18]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 81.792 255.42 81.816 ;
+    END
+  END rpt_metric[18]
+  PIN rpt_metric[19]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 81.216 255.42 81.24 ;
+    END
+  END rpt_metric[19]
+  PIN rpt_metric[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 99.936 255.42 99.96 ;
+    END
+  END rpt_metric[1]
+  PIN rpt_metric[20]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 80.928 255.42 80.952 ;
+    END
+  END rpt_metric[20]
+  PIN rpt_metric[21]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 82.368 255.42 82.392 ;
+    END
+  END rpt_metric[21]
+  PIN rpt_metric[22]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 82.08 255.42 82.104 ;
+    END
+  END rpt_metric[22]
+  PIN rpt_metric[23]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 83.52 255.42 83.544 ;
+    END
+  END rpt_metric[23]
+  PIN rpt_metric[24]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 82.656 255.42 82.68 ;
+    END
+  END rpt_metric[24]
+  PIN rpt_metric[25]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 81.504 255.42 81.528 ;
+    END
+  END rpt_metric[25]
+  PIN rpt_metric[26]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 80.64 255.42 80.664 ;
+    END
+  END rpt_metric[26]
+  PIN rpt_metric[27]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 80.064 255.42 80.088 ;
+    END
+  END rpt_metric[27]
+  PIN rpt_metric[28]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 80.352 255.42 80.376 ;
+    END
+  END rpt_metric[28]
+  PIN rpt_metric[29]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 79.776 255.42 79.8 ;
+    END
+  END rpt_metric[29]
+  PIN rpt_metric[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 100.224 255.42 100.248 ;
+    END
+  END rpt_metric[2]
+  PIN rpt_metric[30]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 84.672 255.42 84.696 ;
+    END
+  END rpt_metric[30]
+  PIN rpt_metric[31]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 89.568 255.42 89.592 ;
+    END
+  END rpt_metric[31]
+  PIN rpt_metric[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 96.48 255.42 96.504 ;
+    END
+  END rpt_metric[3]
+  PIN rpt_metric[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 96.768 255.42 96.792 ;
+    END
+  END rpt_metric[4]
+  PIN rpt_metric[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 95.616 255.42 95.64 ;
+    END
+  END rpt_metric[5]
+  PIN rpt_metric[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 95.904 255.42 95.928 ;
+    END
+  END rpt_metric[6]
+  PIN rpt_metric[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 91.584 255.42 91.608 ;
+    END
+  END rpt_metric[7]
+  PIN rpt_metric[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 89.856 255.42 89.88 ;
+    END
+  END rpt_metric[8]
+  PIN rpt_metric[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 95.328 255.42 95.352 ;
+    END
+  END rpt_metric[9]
+  PIN rpt_rank[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 82.944 255.42 82.968 ;
+    END
+  END rpt_rank[0]
+  PIN rpt_rank[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 84.096 255.42 84.12 ;
+    END
+  END rpt_rank[1]
+  PIN rpt_tag[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 121.824 255.42 121.848 ;
+    END
+  END rpt_tag[0]
+  PIN rpt_tag[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 123.264 255.42 123.288 ;
+    END
+  END rpt_tag[1]
+  PIN rpt_tag[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 122.4 255.42 122.424 ;
+    END
+  END rpt_tag[2]
+  PIN rpt_tag[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 122.976 255.42 123 ;
+    END
+  END rpt_tag[3]
+  PIN rpt_tag[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 122.112 255.42 122.136 ;
+    END
+  END rpt_tag[4]
+  PIN rpt_tag[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 122.688 255.42 122.712 ;
+    END
+  END rpt_tag[5]
+  PIN rpt_tag[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 121.536 255.42 121.56 ;
+    END
+  END rpt_tag[6]
+  PIN rpt_tag[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 120.672 255.42 120.696 ;
+    END
+  END rpt_tag[7]
+  PIN rpt_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  255.336 85.536 255.42 85.56 ;
+    END
+  END rpt_valid
+  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  200.736 127.626 200.76 127.71 ;
+    END
+  END rst_n
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  150.624 0 150.648 0.084 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  137.952 0 137.976 0.084 ;
+    END
+  END scan_in[0]
+  PIN scan_in[10]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  138.24 0 138.264 0.084 ;
+    END
+  END scan_in[10]
+  PIN scan_in[11]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  138.528 0 138.552 0.084 ;
+    END
+  END scan_in[11]
+  PIN scan_in[12]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  138.816 0 138.84 0.084 ;
+    END
+  END scan_in[12]
+  PIN scan_in[13]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  139.104 0 139.128 0.084 ;
+    END
+  END scan_in[13]
+  PIN scan_in[14]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  139.392 0 139.416 0.084 ;
+    END
+  END scan_in[14]
+  PIN scan_in[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  139.68 0 139.704 0.084 ;
+    END
+  END scan_in[15]
+  PIN scan_in[16]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  139.968 0 139.992 0.084 ;
+    END
+  END scan_in[16]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  140.256 0 140.28 0.084 ;
+    END
+  END scan_in[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  140.544 0 140.568 0.084 ;
+    END
+  END scan_in[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  140.832 0 140.856 0.084 ;
+    END
+  END scan_in[3]
+  PIN scan_in[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  141.12 0 141.144 0.084 ;
+    END
+  END scan_in[4]
+  PIN scan_in[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  141.408 0 141.432 0.084 ;
+    END
+  END scan_in[5]
+  PIN scan_in[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  141.696 0 141.72 0.084 ;
+    END
+  END scan_in[6]
+  PIN scan_in[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  141.984 0 142.008 0.084 ;
+    END
+  END scan_in[7]
+  PIN scan_in[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  142.272 0 142.296 0.084 ;
+    END
+  END scan_in[8]
+  PIN scan_in[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  142.56 0 142.584 0.084 ;
+    END
+  END scan_in[9]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  142.848 0 142.872 0.084 ;
+    END
+  END scan_out[0]
+  PIN scan_out[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  143.136 0 143.16 0.084 ;
+    END
+  END scan_out[10]
+  PIN scan_out[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  143.424 0 143.448 0.084 ;
+    END
+  END scan_out[11]
+  PIN scan_out[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  143.712 0 143.736 0.084 ;
+    END
+  END scan_out[12]
+  PIN scan_out[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144 0 144.024 0.084 ;
+    END
+  END scan_out[13]
+  PIN scan_out[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144.288 0 144.312 0.084 ;
+    END
+  END scan_out[14]
+  PIN scan_out[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144.576 0 144.6 0.084 ;
+    END
+  END scan_out[15]
+  PIN scan_out[16]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144.864 0 144.888 0.084 ;
+    END
+  END scan_out[16]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  145.152 0 145.176 0.084 ;
+    END
+  END scan_out[1]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  145.44 0 145.464 0.084 ;
+    END
+  END scan_out[2]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  145.728 0 145.752 0.084 ;
+    END
+  END scan_out[3]
+  PIN scan_out[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  146.016 0 146.04 0.084 ;
+    END
+  END scan_out[4]
+  PIN scan_out[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  146.304 0 146.328 0.084 ;
+    END
+  END scan_out[5]
+  PIN scan_out[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  146.592 0 146.616 0.084 ;
+    END
+  END scan_out[6]
+  PIN scan_out[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  146.88 0 146.904 0.084 ;
+    END
+  END scan_out[7]
+  PIN scan_out[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  147.168 0 147.192 0.084 ;
+    END
+  END scan_out[8]
+  PIN scan_out[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  147.456 0 147.48 0.084 ;
+    END
+  END scan_out[9]
+  PIN smp_i[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 67.68 0.084 67.704 ;
+    END
+  END smp_i[0]
+  PIN smp_i[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 67.968 0.084 67.992 ;
+    END
+  END smp_i[1]
+  PIN smp_i[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 68.256 0.084 68.28 ;
+    END
+  END smp_i[2]
+  PIN smp_i[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 68.544 0.084 68.568 ;
+    END
+  END smp_i[3]
+  PIN smp_q[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 68.832 0.084 68.856 ;
+    END
+  END smp_q[0]
+  PIN smp_q[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 69.12 0.084 69.144 ;
+    END
+  END smp_q[1]
+  PIN smp_q[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 69.408 0.084 69.432 ;
+    END
+  END smp_q[2]
+  PIN smp_q[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 69.696 0.084 69.72 ;
+    END
+  END smp_q[3]
+  PIN smp_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 67.392 0.084 67.416 ;
+    END
+  END smp_valid
+  PIN test_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  199.872 0 199.896 0.084 ;
+    END
+  END test_mode
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M8 ;
+        RECT  6.048 4.36 245.72 5.96 ;
+        RECT  6.048 25.96 245.72 27.56 ;
+        RECT  6.048 47.56 245.72 49.16 ;
+        RECT  6.048 69.16 245.72 70.76 ;
+        RECT  6.048 90.76 245.72 92.36 ;
+        RECT  6.048 112.36 245.72 113.96 ;
+    END
+    PORT
+      LAYER M9 ;
+        RECT  244.12 2.151 245.72 125.559 ;
+        RECT  222.52 2.151 224.12 125.559 ;
+        RECT  200.92 2.151 202.52 125.559 ;
+        RECT  179.32 2.151 180.92 125.559 ;
+        RECT  157.72 2.151 159.32 125.559 ;
+        RECT  136.12 2.151 137.72 125.559 ;
+        RECT  114.52 2.151 116.12 125.559 ;
+        RECT  92.92 2.151 94.52 125.559 ;
+        RECT  71.32 2.151 72.92 125.559 ;
+        RECT  49.72 2.151 51.32 125.559 ;
+        RECT  28.12 2.151 29.72 125.559 ;
+        RECT  6.52 2.151 8.12 125.559 ;
+    END
+  END VSS
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M8 ;
+        RECT  6.72 6.36 247.72 7.96 ;
+        RECT  6.72 27.96 247.72 29.56 ;
+        RECT  6.72 49.56 247.72 51.16 ;
+        RECT  6.72 71.16 247.72 72.76 ;
+        RECT  6.72 92.76 247.72 94.36 ;
+        RECT  6.72 114.36 247.72 115.96 ;
+    END
+    PORT
+      LAYER M9 ;
+        RECT  246.12 2.151 247.72 125.559 ;
+        RECT  224.52 2.151 226.12 125.559 ;
+        RECT  202.92 2.151 204.52 125.559 ;
+        RECT  181.32 2.151 182.92 125.559 ;
+        RECT  159.72 2.151 161.32 125.559 ;
+        RECT  138.12 2.151 139.72 125.559 ;
+        RECT  116.52 2.151 118.12 125.559 ;
+        RECT  94.92 2.151 96.52 125.559 ;
+        RECT  73.32 2.151 74.92 125.559 ;
+        RECT  51.72 2.151 53.32 125.559 ;
+        RECT  30.12 2.151 31.72 125.559 ;
+        RECT  8.52 2.151 10.12 125.559 ;
+    END
+  END VDD
+  OBS
+    LAYER M1 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M2 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M3 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M4 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M5 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M6 ;
+     RECT  0 0 255.42 127.71 ;
+    LAYER M7 ;
+     RECT  0 0 255.42 127.71 ;
+  END
+END rime_acq
+END LIBRARY
