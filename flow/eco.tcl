@@ -169,6 +169,37 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+    # Endpoints still under the hold margin
+    # repair_timing gives up on some endpoints (RSZ-0064) and takes its buffers back, scan-in
+    # pins among them. Each such pin gets a delay cell of its own where setup has room for it.
+    set delay_cells 0
+    for {set round 1} {$round <= 2} {incr round} {
+        set short {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                -slack_max $hold_margin -sort_by_slack] {
+            set name [get_full_name [[$path_end path] pin]]
+            if {![dict exists $short $name]} {
+                dict set short $name [sta::time_sta_ui [[$path_end path] slack]]
+            }
+        }
+        if {![dict size $short]} break
+        dict for {name slack} $short {
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_margin + 50.0} {
+                puts [format "eco: %s keeps hold %.1f ps, setup %.1f ps" $name $slack $setup]
+                continue
+            }
+            set cell [expr {$hold_margin - $slack > 9.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+            lassign [pin_location $pin] x y
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
+            incr delay_cells
+        }
+        puts "eco: round $round, [dict size $short] endpoints under the hold margin, $delay_cells delay cells in all"
+    }
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
     # Only new and resized cells move, so the wires of the rest stay valid
@@ -220,9 +251,15 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
         puts $log "  net [$net getName]"
     }
 
-    # The router can stop with DRT-1231 on a pin of an untouched net, whose access point the
-    # database kept from the first route. The nets of that pin's cell are then routed again too.
+    # The router can stop with DRT-1231 on a pin of an untouched net in its third iteration. The
+    # access points kept in the database from the first route lack some pins, so they are found
+    # again for every cell first, with the wires left in place. Should it still stop, the nets of
+    # that pin's cell are routed again too.
     for {set attempt 1} {1} {incr attempt} {
+        set started [clock seconds]
+        pin_access
+        puts $log "attempt $attempt: access points found again in [expr {[clock seconds] - $started}] s"
+        flush $log
         set started [clock seconds]
         utl::teeStringBegin
         set failed [catch {
@@ -230,6 +267,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
         } message]
         set output [utl::teeStringEnd]
         puts $log "attempt $attempt: [expr {[clock seconds] - $started}] s, [expr {$failed ? "stopped: $message" : "routed"}]"
+        flush $log
         if {!$failed} break
         set pins [regexp -all -inline {[^\n]*Pin (\S+) does not have access point[^\n]*} $output]
         if {$attempt == 5 || ![llength $pins]} {
