@@ -173,33 +173,41 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
     # Endpoints still under the hold margin
     # repair_timing gives up on some endpoints (RSZ-0064) and takes its buffers back, scan-in
     # pins among them. Each such pin gets a delay cell of its own where setup has room for it.
+    # Shift paths are repaired with scan_en free and the functional paths once more with it held
+    # at 0, as sign-off times them, since the clock gates' test pins change the capture clocks.
     set delay_cells 0
-    for {set round 1} {$round <= 2} {incr round} {
-        set short {}
-        foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
-                -slack_max $hold_margin -sort_by_slack] {
-            set name [get_full_name [[$path_end path] pin]]
-            if {![dict exists $short $name]} {
-                dict set short $name [sta::time_sta_ui [[$path_end path] slack]]
-            }
+    foreach state {free held} {
+        if {$state eq "held"} {
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
         }
-        if {![dict size $short]} break
-        dict for {name slack} $short {
-            set pin [get_pins $name]
-            set setup [get_property $pin slack_max]
-            if {$setup < $setup_margin + 50.0} {
-                puts [format "eco: %s keeps hold %.1f ps, setup %.1f ps" $name $slack $setup]
-                continue
+        for {set round 1} {$round <= 2} {incr round} {
+            set short {}
+            foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                    -slack_max $hold_margin -sort_by_slack] {
+                set name [get_full_name [[$path_end path] pin]]
+                if {![dict exists $short $name]} {
+                    dict set short $name [sta::time_sta_ui [[$path_end path] slack]]
+                }
             }
-            set cell [expr {$hold_margin - $slack > 9.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
-            lassign [pin_location $pin] x y
-            insert_buffer -buffer_cell $cell -load_pins $pin \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
-            incr delay_cells
+            if {![dict size $short]} break
+            dict for {name slack} $short {
+                set pin [get_pins $name]
+                set setup [get_property $pin slack_max]
+                if {$setup < $setup_margin + 50.0} {
+                    puts [format "eco: %s keeps hold %.1f ps, setup %.1f ps" $name $slack $setup]
+                    continue
+                }
+                set cell [expr {$hold_margin - $slack > 9.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+                lassign [pin_location $pin] x y
+                insert_buffer -buffer_cell $cell -load_pins $pin \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
+                incr delay_cells
+            }
+            puts "eco: scan_en $state, round $round, [dict size $short] endpoints under the hold margin, $delay_cells delay cells in all"
         }
-        puts "eco: round $round, [dict size $short] endpoints under the hold margin, $delay_cells delay cells in all"
     }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
     # Only new and resized cells move, so the wires of the rest stay valid
