@@ -262,10 +262,25 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
     # The router can stop with DRT-1231 on a pin of an untouched net in its third iteration. The
     # access points kept in the database from the first route lack some pins, so they are found
     # again for every cell first, with the wires left in place. Should it still stop, the nets of
-    # that pin's cell are routed again too.
+    # that pin's cell are routed again too. After two such stops the ECO gives up on keeping the
+    # wires: every signal wire goes and the block is routed again as in the routing stage, and
+    # the log says so, since that is no longer an ECO route.
     for {set attempt 1} {1} {incr attempt} {
         set started [clock seconds]
-        pin_access
+        if {$attempt == 3} {
+            set nets 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr nets
+                }
+            }
+            puts $log "attempt $attempt: full re-route, wires of $nets nets removed"
+            pin_access
+            global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+        } else {
+            pin_access
+        }
         puts $log "attempt $attempt: access points found again in [expr {[clock seconds] - $started}] s"
         flush $log
         set started [clock seconds]
@@ -278,7 +293,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
         flush $log
         if {!$failed} break
         set pins [regexp -all -inline {[^\n]*Pin (\S+) does not have access point[^\n]*} $output]
-        if {$attempt == 5 || ![llength $pins]} {
+        if {$attempt == 3 || ![llength $pins]} {
             close $log
             error $message
         }
