@@ -29,15 +29,19 @@ $(BUILD)/route/rime_acq.odb: $(BUILD)/route/inputs.sha
 $(BUILD)/route/rime_acq.def $(BUILD)/route/rime_acq.spef: $(BUILD)/route/rime_acq.odb ;
 
 # ECO on the routed database, the files that sign-off reads
+# ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again.
+ECO_ROUTE ?= incremental
 eco: $(BUILD)/final/rime_acq.odb
 
 $(BUILD)/final/inputs.sha: flow/eco.tcl $(BACKEND_TCL) $(SDC_FUNC) $(BUILD)/route/rime_acq.odb \
 		$(BUILD)/route/rime_acq.spef FORCE
-	$(inputs)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "ECO_ROUTE=$(ECO_ROUTE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/final/rime_acq.odb: $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) DB_IN=$(BUILD)/route/rime_acq.odb SPEF_IN=$(BUILD)/route/rime_acq.spef \
-		$(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+		ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
 $(BUILD)/final/rime_acq.def $(BUILD)/final/rime_acq.v $(BUILD)/final/rime_acq.sdc: $(BUILD)/final/rime_acq.odb ;
 

@@ -221,6 +221,12 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
             $inst setPlacementStatus LOCKED
         }
     }
+    # A changed cell keeps one free site on each side, so that no kept cell gets a new neighbour
+    # whose shapes could take its pins' access points
+    if {[llength $changed]} {
+        set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] \
+            -left 1 -right 1
+    }
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -264,8 +270,12 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
     # again for every cell first, with the wires left in place. Should it still stop, the nets of
     # that pin's cell are routed again too. After two such stops the ECO gives up on keeping the
     # wires: every signal wire goes and the block is routed again as in the routing stage, and
-    # the log says so, since that is no longer an ECO route.
-    for {set attempt 1} {1} {incr attempt} {
+    # the log says so, since that is no longer an ECO route. ECO_ROUTE=full starts there.
+    set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+    if {$route_mode ni {incremental full}} {
+        error "eco: ECO_ROUTE must be incremental or full, not '$route_mode'"
+    }
+    for {set attempt [expr {$route_mode eq "full" ? 3 : 1}]} {1} {incr attempt} {
         set started [clock seconds]
         if {$attempt == 3} {
             set nets 0
