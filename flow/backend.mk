@@ -29,8 +29,9 @@ $(BUILD)/route/rime_acq.odb: $(BUILD)/route/inputs.sha
 $(BUILD)/route/rime_acq.def $(BUILD)/route/rime_acq.spef: $(BUILD)/route/rime_acq.odb ;
 
 # ECO on the routed database, the files that sign-off reads
-# ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again.
-ECO_ROUTE ?= incremental
+# ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again. The
+# incremental route stops on DRT-1231 at an untouched pin on this design (runs/13_eco.rst).
+ECO_ROUTE ?= full
 eco: $(BUILD)/final/rime_acq.odb
 
 $(BUILD)/final/inputs.sha: flow/eco.tcl $(BACKEND_TCL) $(SDC_FUNC) $(BUILD)/route/rime_acq.odb \
