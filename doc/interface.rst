@@ -181,7 +181,7 @@ snapshot's first sample, counted from the end of the core reset. For example, if
 arrive while the core is idle after reset and the next one opens the snapshot, SNAP_START reads
 1,000 once the snapshot is complete.
 
-We call c_L the edge at which the snapshot's last sample (the 20,460th) is taken. At that edge
+Here c_L is the edge at which the snapshot's last sample (the 20,460th) is taken. At that edge
 snapshot-valid is set, the tag is incremented (modulo 256, so the first snapshot after a core
 reset has tag 1) and SNAP_START takes its new value.
 

@@ -13,8 +13,8 @@ The report beats came on the right cycles and the strongest peak was at the righ
 metric was about 14 times too small. So the correlation was partly lost, somewhere that Verilator
 and Yosys read differently, and synthesis would have built the wrong hardware.
 
-We replaced one unit at a time by its Yosys reading (read_slang, proc, flatten, the same
-optimizations as the sign-off command) and ran the workload bench on each mix. Every unit passed
+Each unit in turn was replaced by its Yosys reading (read_slang, proc, flatten, the same
+optimizations as the sign-off command), and the workload bench ran on each mix. Every unit passed
 except ``rime_capture``, whose packing register was written through a part-select at a variable
 offset (``pack[8*index_now[2:0] +: 8] <= port_sample``). Writing the seven slots in a loop at
 constant offsets made the Yosys reading pass (commit 8f2bd9f).
