@@ -235,9 +235,95 @@ Power and layers
 
 Signals route on M1 to M7, and M7 is the sign-off top layer. M8 and M9 carry the power mesh, with
 followpins on M1 and M2 and straps over the SRAMs down to their M4 supply pins. Static IR drop must
-stay within 2% of the supply on each rail. For that check the SRAMs are taken at full rate as
-1.5 mW for each 256x64 and 1.0 mW for each 128x64 (estimates), 19.5 mW for all 14. LVT is the main
-flavour, and SLVT must stay at or below 25% of cells.
+stay within 2% of the supply (14 mV at 0.7 V) on each rail. LVT is the main flavour, and SLVT must
+stay at or below 25% of cells.
+
+The drop is checked at the power of the workload run at TT, with each SRAM's Liberty power and an
+estimate on top of it for the array at full rate: 1.5 mW for each 256x64 and 1.0 mW for each
+128x64, 19.5 mW for all 14. In run 10 that load was 80.6 mW (115 mA). The SRAMs drew 59.8 mW of
+it, 4.38 mW (6.3 mA) for each 256x64 and 3.88 mW (5.5 mA) for each 128x64, on a quarter of the die.
+So the grid is sized for the SRAMs, and most of its load is estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - layer
+     - direction
+     - width (µm)
+     - pitch (µm)
+     - notes
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 10.8
+     - 2.16 over the SRAMs, across their M4 pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - 4.32 over the SRAMs
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - shared with signals
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - no signals
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - block pins, 23 a rail
+
+Each pitch carries one VDD and one VSS strap. The current of an SRAM enters through its M4 pins
+from the M5 straps, which take it from M6, so the drop builds up along the narrow M6 straps and
+along M8 out to the nearest M9 pin. With M6 at 10.8 µm an east 128x64 had two VDD straps, each
+carrying about 2.8 mA over up to 10 µm of a strap that has 1.3 Ω a micron, and the block read
+2.01% in run 10. At 4.32 µm it has five, so each carries about 1.1 mA. M9 at 10.8 µm halves the
+distance along M8 to a pin, and costs no signal track. A probe with OpenROAD's grid analysis on
+the placement of run 10, at the same load and with the M9 straps as the feeds, gave these drops
+(runs/11_grid_and_enable.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - grid
+     - VDD
+     - VSS
+   * - run 10 (M6, M7, M8 and M9 at 10.8, 21.6, 21.6 and 21.6 µm)
+     - 2.01%
+     - 1.62%
+   * - M8 and M9 at 10.8 µm
+     - 1.66%
+     - 1.27%
+   * - M6 at 2.16 µm over the SRAMs
+     - 1.32%
+     - 1.20%
+   * - M8 and M9 at 10.8 µm, M6 at 4.32 µm over the SRAMs (chosen)
+     - 1.11%
+     - 1.04%
+
+The chip's own grid above the M9 pins adds its drop to these, so the block leaves it the rest of
+the 2%.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The chip times this block flat or through its timing abstract, and hold inside a block usually
+reads a few ps worse there than alone. Sign-off hold must therefore be at least +10 ps at FF on
+every endpoint, SRAM inputs included, while setup at SS keeps at least +20 ps. Detailed routing
+took up to 9 ps of hold from the global-route figures in run 08, so hold is repaired to 15 ps at
+global route and to 14 ps in the ECO on the routed database, and setup to 20 ps there.
 
 
 Clocks, resets and modes
@@ -391,8 +477,8 @@ or GDS.
 
 Every SRAM is single-port. A read at an edge with ``ce`` = 1 and ``we`` = 0 gives ``rdata`` in
 the following cycle only, and ``rdata`` is unknown in every other cycle. A write is ``ce`` = 1
-with ``we`` = 1, without a mask. The kit ships no model for ``fakeram7_128x64``, so we keep our
-own models of both shapes in ``tb/models/``, the 256x64 one without the kit model's OR on write.
+with ``we`` = 1, without a mask. The kit ships no model for ``fakeram7_128x64``, so the project
+keeps its own models of both shapes in ``tb/models/``, the 256x64 one without the kit model's OR on write.
 Both shapes have only a typical timing view, so their timing carries a 10% derate, and figures
 that rest on them are estimates.
 

@@ -1088,25 +1088,42 @@ MACRO rime_acq
     PORT
       LAYER M8 ;
         RECT  6.048 4.36 245.72 5.96 ;
+        RECT  6.048 15.16 245.72 16.76 ;
         RECT  6.048 25.96 245.72 27.56 ;
+        RECT  6.048 36.76 245.72 38.36 ;
         RECT  6.048 47.56 245.72 49.16 ;
+        RECT  6.048 58.36 245.72 59.96 ;
         RECT  6.048 69.16 245.72 70.76 ;
+        RECT  6.048 79.96 245.72 81.56 ;
         RECT  6.048 90.76 245.72 92.36 ;
+        RECT  6.048 101.56 245.72 103.16 ;
         RECT  6.048 112.36 245.72 113.96 ;
+        RECT  6.048 123.16 245.72 124.76 ;
     END
     PORT
       LAYER M9 ;
         RECT  244.12 2.151 245.72 125.559 ;
+        RECT  233.32 2.151 234.92 125.559 ;
         RECT  222.52 2.151 224.12 125.559 ;
+        RECT  211.72 2.151 213.32 125.559 ;
         RECT  200.92 2.151 202.52 125.559 ;
+        RECT  190.12 2.151 191.72 125.559 ;
         RECT  179.32 2.151 180.92 125.559 ;
+        RECT  168.52 2.151 170.12 125.559 ;
         RECT  157.72 2.151 159.32 125.559 ;
+        RECT  146.92 2.151 148.52 125.559 ;
         RECT  136.12 2.151 137.72 125.559 ;
+        RECT  125.32 2.151 126.92 125.559 ;
         RECT  114.52 2.151 116.12 125.559 ;
+        RECT  103.72 2.151 105.32 125.559 ;
         RECT  92.92 2.151 94.52 125.559 ;
+        RECT  82.12 2.151 83.72 125.559 ;
         RECT  71.32 2.151 72.92 125.559 ;
+        RECT  60.52 2.151 62.12 125.559 ;
         RECT  49.72 2.151 51.32 125.559 ;
+        RECT  38.92 2.151 40.52 125.559 ;
         RECT  28.12 2.151 29.72 125.559 ;
+        RECT  17.32 2.151 18.92 125.559 ;
         RECT  6.52 2.151 8.12 125.559 ;
     END
   END VSS
@@ -1116,25 +1133,41 @@ MACRO rime_acq
     PORT
       LAYER M8 ;
         RECT  6.72 6.36 247.72 7.96 ;
+        RECT  6.72 17.16 247.72 18.76 ;
         RECT  6.72 27.96 247.72 29.56 ;
+        RECT  6.72 38.76 247.72 40.36 ;
         RECT  6.72 49.56 247.72 51.16 ;
+        RECT  6.72 60.36 247.72 61.96 ;
         RECT  6.72 71.16 247.72 72.76 ;
+        RECT  6.72 81.96 247.72 83.56 ;
         RECT  6.72 92.76 247.72 94.36 ;
+        RECT  6.72 103.56 247.72 105.16 ;
         RECT  6.72 114.36 247.72 115.96 ;
     END
     PORT
       LAYER M9 ;
         RECT  246.12 2.151 247.72 125.559 ;
+        RECT  235.32 2.151 236.92 125.559 ;
         RECT  224.52 2.151 226.12 125.559 ;
+        RECT  213.72 2.151 215.32 125.559 ;
         RECT  202.92 2.151 204.52 125.559 ;
+        RECT  192.12 2.151 193.72 125.559 ;
         RECT  181.32 2.151 182.92 125.559 ;
+        RECT  170.52 2.151 172.12 125.559 ;
         RECT  159.72 2.151 161.32 125.559 ;
+        RECT  148.92 2.151 150.52 125.559 ;
         RECT  138.12 2.151 139.72 125.559 ;
+        RECT  127.32 2.151 128.92 125.559 ;
         RECT  116.52 2.151 118.12 125.559 ;
+        RECT  105.72 2.151 107.32 125.559 ;
         RECT  94.92 2.151 96.52 125.559 ;
+        RECT  84.12 2.151 85.72 125.559 ;
         RECT  73.32 2.151 74.92 125.559 ;
+        RECT  62.52 2.151 64.12 125.559 ;
         RECT  51.72 2.151 53.32 125.559 ;
+        RECT  40.92 2.151 42.52 125.559 ;
         RECT  30.12 2.151 31.72 125.559 ;
+        RECT  19.32 2.151 20.92 125.559 ;
         RECT  8.52 2.151 10.12 125.559 ;
     END
   END VDD
