@@ -1,0 +1,558 @@
+Rime-ACQ integration notes
+==========================
+
+Rime-ACQ (``rime_acq``) is one flat hard block on ASAP7. In the chip it sits between the L2
+front-end decimator to its west and the tracking-channel manager to its east. Samples enter at the
+middle of the west edge, reports leave from the east edge, and the register ring, clocks and resets
+come in on the north edge. The test pins are on the south edge. The block runs ``clk`` at 977.5 ps
+and ``ring_clk`` at 20 ns, and contains 14 SRAMs.
+
+The layout, clock and scan figures below are printed by ``make integration-figures DB=... SPEF=...
+OUT=...`` from the final database, in two openroad sessions (SS, then FF) of about 150 s in all.
+That database is the one of run 13, the ECO on the routed database, and its whole sign-off run is
+run 14. The IR drop and the power come from run 14.
+
+
+Outline and pins
+----------------
+
+The block is placed in R0, north up, so that its west edge faces the decimator. Mirroring about
+the x axis (MX) keeps the sample and report edges and swaps north and south. The origin is the
+south-west corner of the die.
+
+.. list-table:: Outline, run 13
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - item
+     - width (µm)
+     - height (µm)
+     - position (µm)
+   * - die
+     - 255.420
+     - 127.710
+     - (0, 0) to (255.420, 127.710)
+   * - core
+     - 246.780
+     - 123.390
+     - (4.320, 2.160) to (251.100, 125.550)
+
+Every signal pin is a 24 × 84 nm shape at the die edge, on M4 on the east and west edges and on M5
+on the north and south edges, at least 0.288 µm apart. The table gives each group's span along its
+edge, as y on the east and west edges and x on the north and south edges. The bits of a bus are not
+in index order except for ``smp_i``, ``smp_q`` and ``rpt_rank``, so the chip must take each bit's
+position from the figures' list of single pins.
+
+.. list-table:: Signal pins, run 13
+   :header-rows: 1
+   :widths: 10 34 8 8 20 20
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span (µm)
+     - notes
+   * - west
+     - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
+     - M4
+     - 9
+     - y 67.404 to 69.708
+     - in that order, northward
+   * - east
+     - ``rpt_valid``, ``rpt_rank[1:0]``, ``rpt_delay[14:0]``, ``rpt_bin[7:0]``,
+       ``rpt_metric[31:0]``, ``rpt_last``
+     - M4
+     - 59
+     - y 79.788 to 103.980
+     - bits interleaved
+   * - east
+     - ``rpt_tag[7:0]``
+     - M4
+     - 8
+     - y 120.684 to 123.276
+     -
+   * - north
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``,
+       ``ring_clk``, ``ring_rst_n``
+     - M5
+     - 20
+     - x 192.684 to 199.596
+     - bits interleaved
+   * - north
+     - ``rst_n``
+     - M5
+     - 1
+     - x 200.748
+     -
+   * - north
+     - ``clk``
+     - M5
+     - 1
+     - x 225.228
+     -
+   * - south
+     - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - M5
+     - 34
+     - x 137.964 to 147.468
+     - ``scan_in`` then ``scan_out``, each in the order 0, 10 to 16, 1 to 9
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - x 150.636
+     -
+   * - south
+     - ``test_mode``
+     - M5
+     - 1
+     - x 199.884
+     -
+
+The edges and regions are fixed by the floorplan (samples within 6 µm of the middle of the west
+edge, reports above the combiner SRAMs, ring and clocks east of the code SRAM, test pins in the
+east half of the south edge), while the exact positions may move from layout to layout. The
+meaning and budget of every port are in the Rime-ACQ interface, section Ports.
+
+
+Supplies
+--------
+
+The block has one supply domain, VDD and VSS. Its grid has followpins on M1
+and M2, straps on M5 and M6 at 10.8 µm and on M7 at 21.6 µm, and a mesh on M8 and M9 at 10.8 µm.
+Over the SRAMs the M5 straps close up to 2.16 µm, across the macros' M4 supply pins, and the M6
+straps to 4.32 µm. Each pitch holds one VDD and one VSS stripe. The supply pins are the M9 stripes,
+which run north to south over the whole core, and M8 carries stripes of the same width and pitch
+east to west. The abstract LEF gives the M8 stripes as pins too, so the chip can join the grid on
+either layer.
+
+.. list-table:: Supply stripes on M8 and M9, run 13
+   :header-rows: 1
+   :widths: 8 8 10 8 10 32 24
+
+   * - net
+     - layer
+     - kind
+     - count
+     - width (µm)
+     - centres (µm)
+     - extent (µm)
+   * - VDD
+     - M9
+     - pins
+     - 23
+     - 1.600
+     - x = 9.320 + 10.800 k, k = 0 to 22 (9.320 to 246.920)
+     - y 2.151 to 125.559
+   * - VSS
+     - M9
+     - pins
+     - 23
+     - 1.600
+     - x = 7.320 + 10.800 k, k = 0 to 22 (7.320 to 244.920)
+     - y 2.151 to 125.559
+   * - VDD
+     - M8
+     - stripes
+     - 11
+     - 1.600
+     - y = 7.160 + 10.800 k, k = 0 to 10 (7.160 to 115.160)
+     - x 6.720 to 247.720
+   * - VSS
+     - M8
+     - stripes
+     - 12
+     - 1.600
+     - y = 5.160 + 10.800 k, k = 0 to 11 (5.160 to 123.960)
+     - x 6.048 to 245.720
+
+VDD has one M8 stripe fewer than VSS, since a twelfth at y = 125.960 would reach past the top of
+the core.
+
+The chip grid must join every M9 pin along its length, with M9 straps continued in line with the
+pins from outside the block or with V9 vias from the Pad layer above. The pins stop 2.15 µm inside
+the north and south die edges, so straps continued in line must reach over that margin.
+
+The sign-off's IR check feeds each net at all of its M9 pins at once, at the power of the block's
+workload run (func mode, TT, extracted parasitics), so its drop is the block's own, from the pins
+down to the cells. The static drop budget is 2% of the 0.7 V supply on each rail, for the chip's
+grid and the block together, because the two drops add. The chip's grid may therefore drop at
+most the remainder between its supply and the block's M9 pins, at the block's load.
+
+.. list-table:: Static IR drop, run 14
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - rail
+     - block's drop
+     - left to the chip's grid
+   * - VDD
+     - 1.112% (7.8 mV)
+     - 0.888% (6.2 mV)
+   * - VSS
+     - 1.043% (7.3 mV)
+     - 0.957% (6.7 mV)
+   * - load
+     - 80.6 mW, 59.8 mW of it the SRAMs'
+     -
+
+Most of the load is the SRAMs' estimated power, so the block's drop is an estimate too. The
+worst point is near the SRAM clock root in the middle of the core.
+
+
+Clocks
+------
+
+.. list-table:: Clocks and their registers, run 13
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk``
+     - 977.5 ps
+     - 10 ns
+     - the core, 9,382 flops and all 14 SRAMs
+   * - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - ring node and the ring half of the clock crossing, 243 flops
+
+The two clocks are asynchronous to each other, and every crossing inside the block goes through a
+synchronizer or a held bus, so the chip needs no relation between them. In ``shift`` both are
+driven from the tester through the same ports and trees.
+
+The tables give the insertion delay of the rising edge from the clock port to the register clock
+pins. It is measured as the timing views are written, from an ideal edge at the port, with the
+SDC's 5% derates. Min, mean and max are of each pin's arrival midway between early and late, and
+the early min and late max columns give the extremes with the derates. The SRAMs have a tree of
+their own, rooted at the flops' tree root and tuned to clock them level with or a little ahead of
+the flops, to ease their input hold.
+
+.. list-table:: Insertion delay at SS, run 13 (ps)
+   :header-rows: 1
+   :widths: 14 12 10 12 10 10 10 12
+
+   * - clock
+     - sinks
+     - pins
+     - early min
+     - min
+     - mean
+     - max
+     - late max
+   * - ``clk``
+     - flops
+     - 9,382
+     - 230.6
+     - 249.2
+     - 305.8
+     - 347.8
+     - 371.8
+   * - ``clk``
+     - SRAMs
+     - 14
+     - 250.3
+     - 265.9
+     - 281.0
+     - 292.5
+     - 310.2
+   * - ``ring_clk``
+     - flops
+     - 243
+     - 79.0
+     - 85.5
+     - 87.0
+     - 89.5
+     - 96.7
+
+.. list-table:: Insertion delay at FF, run 13 (ps)
+   :header-rows: 1
+   :widths: 14 12 10 12 10 10 10 12
+
+   * - clock
+     - sinks
+     - pins
+     - early min
+     - min
+     - mean
+     - max
+     - late max
+   * - ``clk``
+     - flops
+     - 9,382
+     - 145.8
+     - 157.1
+     - 191.2
+     - 235.6
+     - 251.9
+   * - ``clk``
+     - SRAMs
+     - 14
+     - 157.7
+     - 167.6
+     - 179.5
+     - 188.4
+     - 199.9
+   * - ``ring_clk``
+     - flops
+     - 243
+     - 47.7
+     - 51.3
+     - 53.0
+     - 55.7
+     - 59.9
+
+A real driver at the port adds its own delay and slew. With the SDC's ``BUFx4_ASAP7_75t_L`` on the
+port, the mean flop arrival of ``clk`` in run 13 is 15.7 ps later at SS (321.5 ps) and 6.1 ps later
+at FF (197.4 ps), and that of ``ring_clk`` 9.9 ps and 4.6 ps later (97.0 ps and 57.5 ps).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the interface (390 ps in and 440 ps out on ``clk``, 10 ns on ``ring_clk``, and 4 ns
+on every port in ``shift``) count from the mean arrival of the clock at the block's flops, not
+from the clock port. In the SDC each port delay names, through ``at_mean_arrival``, the register
+clock pin nearest that mean at every corner. For the chip this means that the block's ``clk`` pin
+is a clock sink with the mean insertion delay above (305.8 ps at SS and 191.2 ps at FF from an
+ideal edge). When the chip's tree clocks the decimator's and the tracking-channel manager's
+registers at that same time, the decimator has 390 ps from its clock edge to bring a sample to the
+west pins, and the tracking-channel manager gets the report bits at its pins 440 ps before its next
+edge. The minimum budgets are 0, so the block takes an input that changes right after the common
+edge, and the tracking-channel manager must meet its hold time with outputs that change right after
+it.
+
+The registers on port paths are not all at the mean. Their offset from it is covered by the
+block's own sign-off against the same budgets, and is given here for a chip that times the block
+flat.
+
+.. list-table:: Port registers, run 13 (ps)
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14 20
+
+   * - clock
+     - corner
+     - registers
+     - flop mean
+     - min to max
+     - spread
+     - largest offset from the mean
+   * - ``clk``
+     - SS
+     - 108
+     - 305.8
+     - 285.1 to 347.2
+     - 62.0
+     - 41.3
+   * - ``clk``
+     - FF
+     - 108
+     - 191.2
+     - 175.6 to 235.0
+     - 59.4
+     - 43.8
+   * - ``ring_clk``
+     - SS
+     - 181
+     - 87.0
+     - 85.5 to 89.5
+     - 4.0
+     - 2.5
+   * - ``ring_clk``
+     - FF
+     - 181
+     - 53.0
+     - 51.3 to 55.7
+     - 4.4
+     - 2.7
+
+The largest offset on ``clk`` is at the first flop of scan chain 0
+(``u_snapshot.g_bank[5].slot[0]_reg``), which ``scan_in[0]`` feeds, and that on ``ring_clk`` at
+the first flop of ``u_cdc.u_core_ready_sync``. In ``func`` the scan ports take the budgets of the
+functional ports on their chain's clock.
+
+
+Resets, test and scan
+---------------------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node, each active low and asynchronous at
+the port, and they are independent. Each goes through a reset synchronizer of its own clock, so a
+pulse of any length is taken, but the domain's clock must run for the reset to reach the flops.
+The domain is in reset from the second edge after the port falls, and when the port rises between
+edges 0 and 1 the flops act normally from edge 5. A core reset drops CORE_READY and ends a search.
+A ring reset stops ring traffic through the node and leaves a running search alone. The Rime-ACQ
+interface (section Resets) gives the full behaviour. Neither port has a clock budget. The SDC
+bounds the path inside the block to one period of the port's own clock and checks no hold on it,
+so the chip may drive them from any clean source.
+
+``test_mode`` routes each port reset straight to its domain's flops, bypassing the synchronizer,
+and ``scan_en`` selects the scan inputs of every flop and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``clk``, ``ring_clk``
+     - 977.5 ps and 20 ns, from the chip
+     - 10 ns each, from the tester
+   * - ``rst_n``, ``ring_rst_n``
+     - from the chip's reset
+     - held at 1
+   * - ``scan_in[16:0]``
+     - don't care
+     - driven, 4 ns budget
+   * - ``scan_out[16:0]``
+     - follow the last flop of each chain, ignore
+     - observed, 4 ns budget
+   * - sample and ring inputs
+     - as the interface describes
+     - don't care
+
+Only ``func`` and ``shift`` are constrained and signed off. A capture cycle (``scan_en`` at 0 and
+``test_mode`` at 1) has no timing of its own in the block's sign-off.
+
+The flops are stitched into 17 chains after synthesis: 16 on ``clk``, ordered in columns from west
+to east, and one on ``ring_clk``. No chain crosses between the clocks. The four flops of each
+reset synchronizer (8 in all) and the SRAMs are outside the chains. The scan flop (SDFH) has only
+an inverting output, so a chain of odd length inverts between ``scan_in`` and ``scan_out``, which
+all 17 do in run 13.
+
+.. list-table:: Scan chains, run 13
+   :header-rows: 1
+   :widths: 10 14 12 18 18 28
+
+   * - chain
+     - clock
+     - flops
+     - in
+     - out
+     - ``scan_out`` is
+   * - 0 to 14
+     - ``clk``
+     - 587 each
+     - ``scan_in[0]`` to ``scan_in[14]``
+     - ``scan_out[0]`` to ``scan_out[14]``
+     - inverted
+   * - 15
+     - ``clk``
+     - 573
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 239
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - inverted
+
+The 17 chains hold 9,617 flops. A full load takes 587 shift cycles, 5.87 µs at 10 ns.
+
+
+Timing abstract
+---------------
+
+``make views`` writes the abstract LEF, the netlist, a SPEF for each corner, the SDC of each mode
+at each corner with the budgets resolved to numbers, and two Liberty views at each of SS, TT and
+FF. The LEF and the Liberty views are also kept in the repository's views/. The
+late view serves setup (``rime_acq_SS.lib``, ``rime_acq_TT.lib`` and ``rime_acq_FF.lib``) and the
+early view hold (``rime_acq_SS_early.lib`` and so on). They are written from the final database,
+with its extracted parasitics, in run 14.
+
+The chip times setup with the late view and hold with the early view of the same corner. The
+block's derates (5% on cells and nets, 10% on the SRAMs) are inside both, so the chip must not
+derate the ``rime_acq`` cell again. The arcs start at the block's clock pins and include its
+insertion delay, and they were written without the SDC's driving cell and output load, so the
+chip's timer counts its own clock driver and loads once.
+
+The abstract check times each view around the port budgets at SS and FF and compares every port's
+setup, hold, clock-to-output and output-hold slack with flat timing of the final netlist and SPEF.
+The tolerance is 10 ps, because the chip drives the clock into the view's lumped pin capacitance
+where flat timing drives the block's RC clock net. The check passed on the views of run 14,
+with largest differences of +7.0 ps (clock-to-output) at SS and +3.3 ps at FF.
+
+The views hold only what the ports see. They leave out every path inside the block (register to
+register, the SRAM paths, the crossings between the clocks and the reset synchronizers), which the
+block's own sign-off covers. They are ``func`` views, with ``scan_en`` and ``test_mode`` at 0, so
+``shift`` is timed at the top from the block's ``shift`` SDC or flat. The clock latencies in the
+views carry no derates, and the check compares neither TT nor the reset ports, which have no budget.
+
+
+Routing over the block
+----------------------
+
+Signals route on M2 to M7 and never above.
+
+.. list-table:: Nets by their highest routing layer, run 13
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - highest layer
+     - signal nets
+     - clock nets
+   * - M2
+     - 1,500
+     - 0
+   * - M3
+     - 42,552
+     - 524
+   * - M4
+     - 9,927
+     - 348
+   * - M5
+     - 415
+     - 152
+   * - M6
+     - 481
+     - 9
+   * - M7
+     - 23
+     - 1
+
+The 72 nets of a single pin, such as SRAM read bits that nothing reads, have no wire. M8 and M9
+carry only the supply mesh. The abstract LEF obstructs M1 to M7 over the whole outline and has the
+M8 and M9 stripes as supply pins, so chip signals can cross the block only on M8 and M9, between
+the stripes. On both layers a VDD and a VSS stripe, 1.6 µm wide and 0.4 µm apart, come every
+10.8 µm, which leaves gaps of 7.2 µm.
+
+The block has no routing blockages of its own. Each SRAM has a hard placement keep-out of 2.16 µm
+all round inside the block, cut back at the core edge, and the SRAM LEFs obstruct M1 to M4 over the
+macros. None of them reaches the die edge, so the chip needs no keep-out beyond the outline to
+reach the pins, which it approaches on M4 or M5 from outside.
+
+
+Open items and known weaknesses
+-------------------------------
+
+The final database comes from a whole-block route. The ECO's incremental route, which routes again
+only the nets of the cells it changed, stopped on DRT-1231 at a scan-enable pin of a net it had not
+been asked to route, so the ECO routes the whole block again instead. A later ECO therefore takes
+as long as a full detailed route and can move any signal wire, and the clock and routing figures
+above must then be printed again.
+
+The weaknesses that concern the chip are these.
+
+* The SRAM timing views are typical-only, and the block carries them at every corner with a 10%
+  derate, so every figure resting on them is an estimate. These are the SRAM rows of the insertion
+  tables and the block's margins at SRAM pins.
+* The block is timed at every corner with one extraction, as ASAP7 has one set of extraction
+  rules.
+* Hold at the top usually reads a few ps worse than in the block alone. The specification's
+  sign-off margins are +10 ps of hold at FF on every endpoint, SRAM inputs included, and +20 ps of
+  setup at SS.
+* On the views of run 14 the abstract check read clock-to-output at SS up to 7.0 ps optimistic, so
+  the chip should keep about 7 ps of margin there.
+* A reset reaches the logic on the second clock edge after the port falls, so a sample or ring byte
+  in those two edges is still taken.
