@@ -4,7 +4,9 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
-THREADS ?= 4
+# The placer and router give the same result only at the same thread count: the signed-off layout
+# was built at 8 (the ECO stage pins its own count, flow/backend.mk)
+THREADS ?= 8
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad

@@ -32,6 +32,9 @@ $(BUILD)/route/rime_acq.def $(BUILD)/route/rime_acq.spef: $(BUILD)/route/rime_ac
 # ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again. The
 # incremental route stops on DRT-1231 at an untouched pin on this design (runs/13_eco.rst).
 ECO_ROUTE ?= full
+# The router's result depends on its thread count. The signed-off layout's ECO (runs/13_eco.rst)
+# ran at 7 threads, so the stage is pinned there and a rebuild repeats it.
+ECO_THREADS ?= 7
 eco: $(BUILD)/final/rime_acq.odb
 
 $(BUILD)/final/inputs.sha: flow/eco.tcl $(BACKEND_TCL) $(SDC_FUNC) $(BUILD)/route/rime_acq.odb \
@@ -42,7 +45,7 @@ $(BUILD)/final/inputs.sha: flow/eco.tcl $(BACKEND_TCL) $(SDC_FUNC) $(BUILD)/rout
 
 $(BUILD)/final/rime_acq.odb: $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) DB_IN=$(BUILD)/route/rime_acq.odb SPEF_IN=$(BUILD)/route/rime_acq.spef \
-		ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+		ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(@D)/eco.log flow/eco.tcl
 
 $(BUILD)/final/rime_acq.def $(BUILD)/final/rime_acq.v $(BUILD)/final/rime_acq.sdc: $(BUILD)/final/rime_acq.odb ;
 
