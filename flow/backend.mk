@@ -30,7 +30,9 @@ $(BUILD)/route/rime_acq.def $(BUILD)/route/rime_acq.spef: $(BUILD)/route/rime_ac
 
 # ECO on the routed database, the files that sign-off reads
 # ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again. The
-# incremental route stops on DRT-1231 at an untouched pin on this design (runs/13_eco.rst).
+# signed-off layout came from the whole-block route (runs/13_eco.rst), so that stays the default
+# and a rebuild repeats it. The incremental route stopped on DRT-1231 until the clock-tree rules
+# came off the nets that it keeps (runs/19_eco_route_probes.rst).
 ECO_ROUTE ?= full
 # The router's result depends on its thread count. The signed-off layout's ECO (runs/13_eco.rst)
 # ran at 7 threads, so the stage is pinned there and a rebuild repeats it.

@@ -265,19 +265,40 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
         puts $log "  net [$net getName]"
     }
 
-    # The router can stop with DRT-1231 on a pin of an untouched net in its third iteration. The
-    # access points kept in the database from the first route lack some pins, so they are found
-    # again for every cell first, with the wires left in place. Should it still stop, the nets of
+    # Read back from the database, the wires of the nets that carry a clock-tree non-default
+    # rule show about 640 spacing markers at their pins to the router, which it drew without
+    # them and cannot mend (runs/19_eco_route_probes.rst). Around those markers it then rips up
+    # untouched nets and can stop with DRT-1231 on one of their pins. So in the incremental
+    # route the rule comes off every net that is not routed again: its wires stay as drawn, and
+    # the router reads them as they are. Should the router still stop on DRT-1231, the nets of
     # that pin's cell are routed again too. After two such stops the ECO gives up on keeping the
-    # wires: every signal wire goes and the block is routed again as in the routing stage, and
-    # the log says so, since that is no longer an ECO route. ECO_ROUTE=full starts there.
+    # wires: the rules go back, every signal wire goes and the block is routed again as in the
+    # routing stage, and the log says so, since that is no longer an ECO route. ECO_ROUTE=full
+    # starts there.
     set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
     if {$route_mode ni {incremental full}} {
         error "eco: ECO_ROUTE must be incremental or full, not '$route_mode'"
     }
+    set rules_taken {}
+    if {$route_mode eq "incremental"} {
+        set routed_again [dict create]
+        foreach net $touched {
+            dict set routed_again [$net getName] 1
+        }
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL" || [dict exists $routed_again [$net getName]]} continue
+            lappend rules_taken $net $rule
+            $net setNonDefaultRule NULL
+        }
+        puts $log "non-default rule taken off [expr {[llength $rules_taken] / 2}] nets that are not routed again"
+    }
     for {set attempt [expr {$route_mode eq "full" ? 3 : 1}]} {1} {incr attempt} {
         set started [clock seconds]
         if {$attempt == 3} {
+            foreach {net rule} $rules_taken {
+                $net setNonDefaultRule $rule
+            }
             set nets 0
             foreach net [$block getNets] {
                 if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -288,11 +309,9 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
             puts $log "attempt $attempt: full re-route, wires of $nets nets removed"
             pin_access
             global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
-        } else {
-            pin_access
+            puts $log "attempt $attempt: access points found again in [expr {[clock seconds] - $started}] s"
+            flush $log
         }
-        puts $log "attempt $attempt: access points found again in [expr {[clock seconds] - $started}] s"
-        flush $log
         set started [clock seconds]
         utl::teeStringBegin
         set failed [catch {
@@ -323,9 +342,18 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses >
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                     puts $log "  net [$net getName] routed again"
+                    # a net that is routed again gets its rule back
+                    set at [lsearch -exact $rules_taken $net]
+                    if {$at >= 0 && $at % 2 == 0} {
+                        $net setNonDefaultRule [lindex $rules_taken [expr {$at + 1}]]
+                    }
                 }
             }
         }
+    }
+    # the rules go back on for any later route; the wires are not touched again
+    foreach {net rule} $rules_taken {
+        $net setNonDefaultRule $rule
     }
     close $log
     if {![design_is_routed]} {
