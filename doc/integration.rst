@@ -10,7 +10,9 @@ and ``ring_clk`` at 20 ns, and contains 14 SRAMs.
 The layout, clock and scan figures below are printed by ``make integration-figures DB=... SPEF=...
 OUT=...`` from the final database, in two openroad sessions (SS, then FF) of about 150 s in all.
 That database is the one of run 13, the ECO on the routed database, and its whole sign-off run is
-run 14. The IR drop and the power come from run 14.
+run 14. The IR drop and the power come from run 14. Release 1.0 (run 18, commit ff9e78b, tag
+``v1.0``) rebuilt that database from an empty build folder: its final DEF, netlist and GDS
+geometry are the same as run 13's, so every figure here holds for the release.
 
 
 Outline and pins

@@ -25,9 +25,12 @@ area, which includes the tree and hold buffers from the clock tree on.
 15  DRC on three more window draws      9a8c3d0  sign-off        n/a    n/a  n/a    n/a       0 in 3 x 68 windows          n/a
 16  two more mutant draws               eed6ba8  bench           n/a    n/a  n/a    n/a       n/a                         n/a
 17  hand-off views and abstract check   0fa77c6  views (run 10)  n/a    n/a  n/a    n/a       n/a                         n/a
+18  release run 1.0 from empty         ff9e78b  sign-off        +39.9  0    +11.6  0         0; deck sample passes       8,665
+19  ECO route probes (run 12 database)  ff9e78b  ECO             +38.5  0    +14.0  n/a       0 (probe 3)                 8,665
 ==  ==================================  =======  ==============  =====  ===  =====  ========  ==========================  ==========
 
-The records are 01_first_synthesis.rst to 17_views_and_abstract.rst, one for each row. Rows 08,
-09, 12 and 13 give the flow's own timing (one extraction for every corner); rows 10 and 14 give
-the sign-off command's. runs/layout.png is the final block of run 13 (signal layers M2 to M7), and
-runs/signoff.csv holds the figures that run 14 recorded.
+The records are 01_first_synthesis.rst to 19_eco_route_probes.rst, one for each row. Rows 08,
+09, 12, 13 and 19 give the flow's own timing (one extraction for every corner); rows 10, 14 and 18
+give the sign-off command's. Row 19's figures are those of its third probe, whose layout was not
+adopted. runs/layout.png is the final block of run 13 (signal layers M2 to M7), which run 18
+rebuilt file for file, and runs/signoff.csv holds the figures that run 14 recorded.

@@ -9,10 +9,10 @@ memory release (the 256x128 shape is not used).
 
 ![routed layout, signal layers M2 to M7](runs/layout.png)
 
-The design is **signed off** in `func` and `shift`. The whole sign-off run (`make signoff`, run
-14, commit 9a8c3d0) ends in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna,
-levels, record`, on the layout that the ECO of run 13 wrote from a build folder that was empty at
-the start of run 12. Release 1.0 is not yet made (see Views).
+The design is **signed off** in `func` and `shift`, and release 1.0 is made. The release run
+(run 18, commit ff9e78b, tag v1.0) ran `make signoff SIGNOFF_FLAGS=--release` from an empty
+build folder and ends in `SIGNOFF PASS rime_acq: 31 passed; not applicable: frozen, antenna, levels`. It rebuilt the layout that
+run 14 signed off, file for file (runs/18_release.rst).
 
 ## Targets and results
 
@@ -91,9 +91,22 @@ each run that decided something.
 The LEF and the six Liberty files are committed in views/ and the whole sign-off run holds them to
 the ones it builds (`[[rebuilt]]`). The block's derates are inside the Liberty views, so the chip
 must not derate the cell again. `make release RUN=N` adds the sign-off report of run N (report.json
-and its verdict lines) and a SHA-256 list of every file. Release 1.0 has not been made: it needs
-`make signoff SIGNOFF_FLAGS=--release` and `make release RUN=N` from an empty build folder on the
-release commit, which have not been run.
+and its verdict lines) and a SHA-256 list of every file.
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| commit | ff9e78b, tagged `v1.0` |
+| run | 18: `make signoff THREADS=8 SIGNOFF_JOBS=10 RUN=18 SIGNOFF_FLAGS=--release`, then `make release RUN=18`, from an empty build folder |
+| verdict | `SIGNOFF PASS rime_acq: 31 passed; not applicable: frozen, antenna, levels` |
+| own checks | `make verify` on the same database: scan shift through 17 chains, xcheck, floorplan and scan targets, utilization and SLVT share, the withdrawn shape, pass cycles, verify-probes (9 of 9) and the abstract check all pass |
+| holds | build/release/: the GDS, LEF, final netlist, six Liberty views, SPEF of each corner, six SDCs headed `from run 18, commit ff9e78b`, signoff/report.json and signoff/verdict.txt, with SHA256SUMS over the 19 files |
+
+The release run was made without `--record`, so the `record` check held it to the figures that
+run 14 committed in runs/signoff.csv, and `rebuilt` held its views to views/. The build folder
+and build/release/ are not committed; `make signoff` and `make release` at the tag rebuild them
+(5 hours 12 minutes on a 15-core machine in run 18, runs/18_release.rst).
 
 ## Status
 
@@ -107,7 +120,11 @@ The scan-enable tree is built by location (runs/11, runs/12), the grid has M8 an
 and M6 straps at 4.32 um over the SRAMs (doc/specification.rst, Power and layers), and hold is
 repaired to 15 ps at global route and 14 ps in the ECO.
 
-Open: the ECO's incremental route (see Known weaknesses), and release 1.0.
+Release 1.0 (run 18) rebuilt the signed-off layout from an empty build folder and passed the
+whole sign-off run with `--release`.
+
+Open: the signed-off layout comes from an ECO stage that routed the whole block again; the
+incremental route now works in a probe but is not the default (see Known weaknesses).
 
 RTL freeze: the RTL is frozen at commit e01b093 (see the specification). Later changes to rtl/
 need a reason from a report, a review or a failing test.
@@ -132,11 +149,21 @@ The survivors change nothing that a port can show:
 
 ## Known weaknesses
 
-- The ECO stage routes the whole block again (`ECO_ROUTE=full`, 97 minutes at 7 threads in run
-  13). Routing only the changed nets stops in the router's second optimization iteration on
-  DRT-1231, at a pin of an untouched net, even with access points found again and a free site
-  beside each changed cell (runs/13_eco.rst). A functional or metal-only ECO after the release
-  needs that fixed first.
+- The signed-off layout comes from an ECO stage that routed the whole block again
+  (`ECO_ROUTE=full`, the default, 97 minutes of routing at 7 threads in run 13). Routing only
+  the changed nets (`ECO_ROUTE=incremental`) stopped on DRT-1231 at a pin of an untouched net,
+  because the router reads about 640 spacing markers on the clock-tree nets' wires at their pins
+  and rips up nets around them. With the clock-tree rules taken off the nets that it keeps, a
+  probe of that route on run 12's database routed the 166 changed nets clean, changed the wires
+  of 4 other nets, and took 50.5 minutes for the whole stage at 6 threads
+  (runs/19_eco_route_probes.rst). The fix is in `flow/eco.tcl`, but the committed stage has not
+  run in that mode, and the incremental route is not the default, since the final layout would
+  then differ from the signed-off one.
+- The sign-off command's `rtl` check failed on probe 3's layout (64 of 9,625 register next
+  states reported as different, 5 and 6 registers without a partner), although that final
+  netlist is byte for byte the one on which it passed in runs 14 and 18
+  (runs/19_eco_route_probes.rst). The cause was not found, so a single `rtl` result is not
+  known to repeat.
 - The SRAM timing views are typical-only, so every figure that rests on them is an estimate, and
   three quarters of the IR check's load is the SRAMs' estimated power.
 - The flow's own timing after routing uses one extraction for every corner. The figures above
