@@ -11,13 +11,15 @@ memory release (the 256x128 shape is not used).
 
 The design is **signed off** in `func` and `shift`, and release 1.0 is made. The release run
 (run 18, commit ff9e78b, tag v1.0) ran `make signoff SIGNOFF_FLAGS=--release` from an empty
-build folder and ends in `SIGNOFF PASS rime_acq: 31 passed; not applicable: frozen, antenna, levels`. It rebuilt the layout that
-run 14 signed off, file for file (runs/18_release.rst).
+build folder and ends in `SIGNOFF PASS rime_acq: 31 passed; not applicable: frozen, antenna,
+levels`. It rebuilt the layout that run 14 signed off, file for file (runs/18_release.rst).
 
 ## Targets and results
 
 Figures marked run 14 are from the whole sign-off run on commit 9a8c3d0
-(runs/14_signoff.rst, runs/signoff.csv). The layout is that of runs 12 and 13, built with the same
+(runs/14_signoff.rst, runs/signoff.csv). The release run (run 18, commit ff9e78b) rebuilt the
+same layout from an empty build folder and measured every one of them again to the digit given
+here (runs/18_release.rst). The layout is that of runs 12 and 13, built with the same
 flow files.
 
 | target | specification | measured | run | commit |
