@@ -29,13 +29,13 @@ $(BUILD)/route/rime_acq.odb: $(BUILD)/route/inputs.sha
 $(BUILD)/route/rime_acq.def $(BUILD)/route/rime_acq.spef: $(BUILD)/route/rime_acq.odb ;
 
 # ECO on the routed database, the files that sign-off reads
-# ECO_ROUTE=incremental routes only the changed nets; full routes the whole block again. The
-# signed-off layout came from the whole-block route (runs/13_eco.rst), so that stays the default
-# and a rebuild repeats it. The incremental route stopped on DRT-1231 until the clock-tree rules
-# came off the nets that it keeps (runs/19_eco_route_probes.rst).
-ECO_ROUTE ?= full
-# The router's result depends on its thread count. The signed-off layout's ECO (runs/13_eco.rst)
-# ran at 7 threads, so the stage is pinned there and a rebuild repeats it.
+# ECO_ROUTE=incremental (the default) routes only the nets that the ECO changed, plus the nets on
+# any pin that the router finds no access to (DRT-1231), and keeps every other wire; full routes
+# the whole block again, as the layout of runs 13 and 18 was made. The incremental route stopped on
+# DRT-1231 until the clock-tree rules came off the nets that it keeps (runs/19_eco_route_probes.rst).
+ECO_ROUTE ?= incremental
+# The router's result depends on its thread count, so the stage is pinned at 7 threads and a
+# rebuild repeats it.
 ECO_THREADS ?= 7
 eco: $(BUILD)/final/rime_acq.odb
 
