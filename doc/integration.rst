@@ -9,10 +9,13 @@ and ``ring_clk`` at 20 ns, and contains 14 SRAMs.
 
 The layout, clock and scan figures below are printed by ``make integration-figures DB=... SPEF=...
 OUT=...`` from the final database, in two openroad sessions (SS, then FF) of about 150 s in all.
-That database is the one of run 13, the ECO on the routed database, and its whole sign-off run is
-run 14. The IR drop and the power come from run 14. Release 1.0 (run 18, commit ff9e78b, tag
-``v1.0``) rebuilt that database from an empty build folder: its final DEF, netlist and GDS
-geometry are the same as run 13's, so every figure here holds for the release.
+That database is the one of run 20, which built the block from an empty build folder and ran the
+whole sign-off on it; the IR drop and the power come from the same run. Its ECO routed only the
+nets that it changed. Release 1.0 (run 18, tag ``v1.0``) holds the earlier layout of run 13,
+whose ECO routed the whole block again: its pins, outline, grid, cells and scan chains are the
+same as run 20's, but its whole-block route drew every signal wire again, so its insertion delays
+differ from those below by up to 4 ps and its count of nets by highest layer by a few dozen nets
+(runs/20_signoff_incremental_eco.rst).
 
 
 Outline and pins
@@ -22,7 +25,7 @@ The block is placed in R0, north up, so that its west edge faces the decimator. 
 the x axis (MX) keeps the sample and report edges and swaps north and south. The origin is the
 south-west corner of the die.
 
-.. list-table:: Outline, run 13
+.. list-table:: Outline, run 20
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -45,7 +48,7 @@ edge, as y on the east and west edges and x on the north and south edges. The bi
 in index order except for ``smp_i``, ``smp_q`` and ``rpt_rank``, so the chip must take each bit's
 position from the figures' list of single pins.
 
-.. list-table:: Signal pins, run 13
+.. list-table:: Signal pins, run 20
    :header-rows: 1
    :widths: 10 34 8 8 20 20
 
@@ -129,7 +132,7 @@ which run north to south over the whole core, and M8 carries stripes of the same
 east to west. The abstract LEF gives the M8 stripes as pins too, so the chip can join the grid on
 either layer.
 
-.. list-table:: Supply stripes on M8 and M9, run 13
+.. list-table:: Supply stripes on M8 and M9, run 20
    :header-rows: 1
    :widths: 8 8 10 8 10 32 24
 
@@ -182,7 +185,7 @@ down to the cells. The static drop budget is 2% of the 0.7 V supply on each rail
 grid and the block together, because the two drops add. The chip's grid may therefore drop at
 most the remainder between its supply and the block's M9 pins, at the block's load.
 
-.. list-table:: Static IR drop, run 14
+.. list-table:: Static IR drop, run 20
    :header-rows: 1
    :widths: 16 42 42
 
@@ -190,11 +193,11 @@ most the remainder between its supply and the block's M9 pins, at the block's lo
      - block's drop
      - left to the chip's grid
    * - VDD
-     - 1.112% (7.8 mV)
-     - 0.888% (6.2 mV)
+     - 1.127% (7.9 mV)
+     - 0.873% (6.1 mV)
    * - VSS
-     - 1.043% (7.3 mV)
-     - 0.957% (6.7 mV)
+     - 1.057% (7.4 mV)
+     - 0.943% (6.6 mV)
    * - load
      - 80.6 mW, 59.8 mW of it the SRAMs'
      -
@@ -206,7 +209,7 @@ worst point is near the SRAM clock root in the middle of the core.
 Clocks
 ------
 
-.. list-table:: Clocks and their registers, run 13
+.. list-table:: Clocks and their registers, run 20
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -234,7 +237,7 @@ the early min and late max columns give the extremes with the derates. The SRAMs
 their own, rooted at the flops' tree root and tuned to clock them level with or a little ahead of
 the flops, to ease their input hold.
 
-.. list-table:: Insertion delay at SS, run 13 (ps)
+.. list-table:: Insertion delay at SS, run 20 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -249,29 +252,29 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 230.6
-     - 249.2
-     - 305.8
-     - 347.8
-     - 371.8
+     - 228.5
+     - 247.0
+     - 305.4
+     - 346.1
+     - 370.1
    * - ``clk``
      - SRAMs
      - 14
-     - 250.3
-     - 265.9
-     - 281.0
-     - 292.5
-     - 310.2
+     - 249.1
+     - 264.8
+     - 285.0
+     - 296.1
+     - 314.0
    * - ``ring_clk``
      - flops
      - 243
-     - 79.0
-     - 85.5
-     - 87.0
-     - 89.5
-     - 96.7
+     - 79.1
+     - 85.7
+     - 87.2
+     - 89.9
+     - 97.0
 
-.. list-table:: Insertion delay at FF, run 13 (ps)
+.. list-table:: Insertion delay at FF, run 20 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -286,31 +289,31 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 145.8
-     - 157.1
-     - 191.2
-     - 235.6
-     - 251.9
+     - 144.8
+     - 156.0
+     - 191.0
+     - 234.2
+     - 250.4
    * - ``clk``
      - SRAMs
      - 14
-     - 157.7
-     - 167.6
-     - 179.5
-     - 188.4
-     - 199.9
+     - 156.6
+     - 166.5
+     - 183.0
+     - 192.0
+     - 203.8
    * - ``ring_clk``
      - flops
      - 243
-     - 47.7
-     - 51.3
-     - 53.0
-     - 55.7
-     - 59.9
+     - 47.8
+     - 51.4
+     - 53.1
+     - 56.0
+     - 60.2
 
 A real driver at the port adds its own delay and slew. With the SDC's ``BUFx4_ASAP7_75t_L`` on the
-port, the mean flop arrival of ``clk`` in run 13 is 15.7 ps later at SS (321.5 ps) and 6.1 ps later
-at FF (197.4 ps), and that of ``ring_clk`` 9.9 ps and 4.6 ps later (97.0 ps and 57.5 ps).
+port, the mean flop arrival of ``clk`` in run 20 is 15.6 ps later at SS (321.1 ps) and 6.1 ps later
+at FF (197.1 ps), and that of ``ring_clk`` 9.9 ps and 4.5 ps later (97.1 ps and 57.6 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -319,7 +322,7 @@ The budgets of the interface (390 ps in and 440 ps out on ``clk``, 10 ns on ``ri
 on every port in ``shift``) count from the mean arrival of the clock at the block's flops, not
 from the clock port. In the SDC each port delay names, through ``at_mean_arrival``, the register
 clock pin nearest that mean at every corner. For the chip this means that the block's ``clk`` pin
-is a clock sink with the mean insertion delay above (305.8 ps at SS and 191.2 ps at FF from an
+is a clock sink with the mean insertion delay above (305.4 ps at SS and 191.0 ps at FF from an
 ideal edge). When the chip's tree clocks the decimator's and the tracking-channel manager's
 registers at that same time, the decimator has 390 ps from its clock edge to bring a sample to the
 west pins, and the tracking-channel manager gets the report bits at its pins 440 ps before its next
@@ -331,7 +334,7 @@ The registers on port paths are not all at the mean. Their offset from it is cov
 block's own sign-off against the same budgets, and is given here for a chip that times the block
 flat.
 
-.. list-table:: Port registers, run 13 (ps)
+.. list-table:: Port registers, run 20 (ps)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -345,31 +348,31 @@ flat.
    * - ``clk``
      - SS
      - 108
-     - 305.8
-     - 285.1 to 347.2
-     - 62.0
-     - 41.3
+     - 305.4
+     - 285.3 to 345.4
+     - 60.1
+     - 40.0
    * - ``clk``
      - FF
      - 108
-     - 191.2
-     - 175.6 to 235.0
-     - 59.4
-     - 43.8
+     - 191.0
+     - 175.9 to 233.5
+     - 57.6
+     - 42.5
    * - ``ring_clk``
      - SS
      - 181
-     - 87.0
-     - 85.5 to 89.5
-     - 4.0
-     - 2.5
+     - 87.2
+     - 85.7 to 89.9
+     - 4.2
+     - 2.7
    * - ``ring_clk``
      - FF
      - 181
-     - 53.0
-     - 51.3 to 55.7
-     - 4.4
-     - 2.7
+     - 53.1
+     - 51.4 to 56.0
+     - 4.5
+     - 2.9
 
 The largest offset on ``clk`` is at the first flop of scan chain 0
 (``u_snapshot.g_bank[5].slot[0]_reg``), which ``scan_in[0]`` feeds, and that on ``ring_clk`` at
@@ -429,9 +432,9 @@ The flops are stitched into 17 chains after synthesis: 16 on ``clk``, ordered in
 to east, and one on ``ring_clk``. No chain crosses between the clocks. The four flops of each
 reset synchronizer (8 in all) and the SRAMs are outside the chains. The scan flop (SDFH) has only
 an inverting output, so a chain of odd length inverts between ``scan_in`` and ``scan_out``, which
-all 17 do in run 13.
+all 17 do in run 20.
 
-.. list-table:: Scan chains, run 13
+.. list-table:: Scan chains, run 20
    :header-rows: 1
    :widths: 10 14 12 18 18 28
 
@@ -471,7 +474,7 @@ at each corner with the budgets resolved to numbers, and two Liberty views at ea
 FF. The LEF and the Liberty views are also kept in the repository's views/. The
 late view serves setup (``rime_acq_SS.lib``, ``rime_acq_TT.lib`` and ``rime_acq_FF.lib``) and the
 early view hold (``rime_acq_SS_early.lib`` and so on). They are written from the final database,
-with its extracted parasitics, in run 14.
+with its extracted parasitics, in run 20.
 
 The chip times setup with the late view and hold with the early view of the same corner. The
 block's derates (5% on cells and nets, 10% on the SRAMs) are inside both, so the chip must not
@@ -482,8 +485,8 @@ chip's timer counts its own clock driver and loads once.
 The abstract check times each view around the port budgets at SS and FF and compares every port's
 setup, hold, clock-to-output and output-hold slack with flat timing of the final netlist and SPEF.
 The tolerance is 10 ps, because the chip drives the clock into the view's lumped pin capacitance
-where flat timing drives the block's RC clock net. The check passed on the views of run 14,
-with largest differences of +7.0 ps (clock-to-output) at SS and +3.3 ps at FF.
+where flat timing drives the block's RC clock net. The check passed on the views of run 20,
+with largest differences of +7.6 ps (clock-to-output) at SS and +3.3 ps at FF.
 
 The views hold only what the ports see. They leave out every path inside the block (register to
 register, the SRAM paths, the crossings between the clocks and the reset synchronizers), which the
@@ -497,7 +500,7 @@ Routing over the block
 
 Signals route on M2 to M7 and never above.
 
-.. list-table:: Nets by their highest routing layer, run 13
+.. list-table:: Nets by their highest routing layer, run 20
    :header-rows: 1
    :widths: 25 25 25
 
@@ -505,22 +508,22 @@ Signals route on M2 to M7 and never above.
      - signal nets
      - clock nets
    * - M2
-     - 1,500
+     - 1,502
      - 0
    * - M3
-     - 42,552
-     - 524
+     - 42,580
+     - 519
    * - M4
-     - 9,927
-     - 348
+     - 9,894
+     - 354
    * - M5
-     - 415
-     - 152
+     - 409
+     - 150
    * - M6
-     - 481
-     - 9
+     - 486
+     - 10
    * - M7
-     - 23
+     - 27
      - 1
 
 The 72 nets of a single pin, such as SRAM read bits that nothing reads, have no wire. M8 and M9
@@ -538,11 +541,12 @@ reach the pins, which it approaches on M4 or M5 from outside.
 Open items and known weaknesses
 -------------------------------
 
-The final database comes from a whole-block route. The ECO's incremental route, which routes again
-only the nets of the cells it changed, stopped on DRT-1231 at a scan-enable pin of a net it had not
-been asked to route, so the ECO routes the whole block again instead. A later ECO therefore takes
-as long as a full detailed route and can move any signal wire, and the clock and routing figures
-above must then be printed again.
+The ECO on the routed database routes again only the nets of the cells that it changed and keeps
+every other wire, so a later metal or functional ECO moves few wires. In run 20 it routed 166 nets
+again, and the router changed the wires of 4 nets that it had not been asked to route. The clock
+and routing figures above must be printed again after any ECO. To route, it takes the clock-tree
+non-default rules off the nets that it keeps and puts them back before writing the database, so
+the kept clock wires stay as the routing stage drew them.
 
 The weaknesses that concern the chip are these.
 
@@ -554,7 +558,7 @@ The weaknesses that concern the chip are these.
 * Hold at the top usually reads a few ps worse than in the block alone. The specification's
   sign-off margins are +10 ps of hold at FF on every endpoint, SRAM inputs included, and +20 ps of
   setup at SS.
-* On the views of run 14 the abstract check read clock-to-output at SS up to 7.0 ps optimistic, so
-  the chip should keep about 7 ps of margin there.
+* On the views of run 20 the abstract check read clock-to-output at SS up to 7.6 ps optimistic, so
+  the chip should keep about 8 ps of margin there.
 * A reset reaches the logic on the second clock edge after the port falls, so a sample or ring byte
   in those two edges is still taken.

@@ -313,8 +313,8 @@ the placement of run 10, at the same load and with the M9 straps as the feeds, g
      - 1.11%
      - 1.04%
 
-On the layout that signed off, the sign-off check read 1.112% (7.8 mV) on VDD and 1.043% on VSS
-at the same 80.6 mW, worst near the SRAM clock root in the middle of the core (run 14). The chip's
+On the layout that signed off, the sign-off check read 1.127% (7.9 mV) on VDD and 1.057% on VSS
+at the same 80.6 mW, worst near the SRAM clock root in the middle of the core (run 20). The chip's
 own grid above the M9 pins adds its drop to these, so the block leaves it the rest of the 2%.
 
 Timing margins
@@ -324,8 +324,8 @@ The chip times this block flat or through its timing abstract, and hold inside a
 reads a few ps worse there than alone. Sign-off hold must therefore be at least +10 ps at FF on
 every endpoint, SRAM inputs included, while setup at SS keeps at least +20 ps. Detailed routing
 took up to 9 ps of hold from the global-route figures in run 08, so hold is repaired to 15 ps at
-global route and to 14 ps in the ECO on the routed database, and setup to 20 ps there. In run 14
-sign-off read +11.6 ps of hold at FF and +39.9 ps of setup at SS.
+global route and to 14 ps in the ECO on the routed database, and setup to 20 ps there. In run 20
+sign-off read +14.0 ps of hold at FF and +38.5 ps of setup at SS.
 
 
 Clocks, resets and modes

@@ -27,10 +27,13 @@ area, which includes the tree and hold buffers from the clock tree on.
 17  hand-off views and abstract check   0fa77c6  views (run 10)  n/a    n/a  n/a    n/a       n/a                         n/a
 18  release run 1.0 from empty         ff9e78b  sign-off        +39.9  0    +11.6  0         0; deck sample passes       8,665
 19  ECO route probes (run 12 database)  ff9e78b  ECO             +38.5  0    +14.0  n/a       0 (probe 3)                 8,665
+20  sign-off, incremental ECO route    8d63fb8  sign-off        +38.5  0    +14.0  0         0; deck sample passes       8,665
 ==  ==================================  =======  ==============  =====  ===  =====  ========  ==========================  ==========
 
-The records are 01_first_synthesis.rst to 19_eco_route_probes.rst, one for each row. Rows 08,
-09, 12, 13 and 19 give the flow's own timing (one extraction for every corner); rows 10, 14 and 18
-give the sign-off command's. Row 19's figures are those of its third probe, whose layout was not
-adopted. runs/layout.png is the final block of run 13 (signal layers M2 to M7), which run 18
-rebuilt file for file, and runs/signoff.csv holds the figures that run 14 recorded.
+The records are 01_first_synthesis.rst to 20_signoff_incremental_eco.rst, one for each row. Rows 08,
+09, 12, 13 and 19 give the flow's own timing (one extraction for every corner); rows 10, 14, 18 and
+20 give the sign-off command's. Row 19's figures are those of its third probe, whose layout was not
+adopted then; run 20's ECO, now the flow's default, drew the same wires, net for net. Row 20 ran
+from an empty build folder on ae971fe, and its sign-off command on 8d63fb8, which adds only the
+views. runs/layout.png is the final block of run 20 (signal layers M2 to M7), and runs/signoff.csv
+holds the figures that run 20 recorded.

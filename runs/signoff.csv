@@ -7,11 +7,11 @@ rime_acq,die_area_um2,32619.7
 rime_acq,die_aspect,2
 rime_acq,excepted_endpoints,4218
 rime_acq,exceptions,18
-rime_acq,hold_slack_ns,0.0116
+rime_acq,hold_slack_ns,0.014009
 rime_acq,max_delays_ns,30.9775
 rime_acq,period_ns,0.9775
-rime_acq,power_mw,80.6063
-rime_acq,setup_slack_ns,0.03994
+rime_acq,power_mw,80.6059
+rime_acq,setup_slack_ns,0.03846
 rime_acq,synth_cells,48033
 rime_acq,timed_endpoints,40746
-rime_acq,wire_length_um,241913
+rime_acq,wire_length_um,241779

@@ -9,39 +9,41 @@ memory release (the 256x128 shape is not used).
 
 ![routed layout, signal layers M2 to M7](runs/layout.png)
 
-The design is **signed off** in `func` and `shift`, and release 1.0 is made. The release run
-(run 18, commit ff9e78b, tag v1.0) ran `make signoff SIGNOFF_FLAGS=--release` from an empty
-build folder and ends in `SIGNOFF PASS rime_acq: 31 passed; not applicable: frozen, antenna,
-levels`. It rebuilt the layout that run 14 signed off, file for file (runs/18_release.rst).
+The design is **signed off** in `func` and `shift`. Run 20 built the layout of this commit from
+an empty build folder with `make signoff SIGNOFF_FLAGS=--record`, its ECO routing only the nets
+that it changed, and ends in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna,
+levels, record` (runs/20_signoff_incremental_eco.rst; `record` writes the figures with
+`--record` and compares none). Release 1.0 (run 18, tag v1.0) holds the earlier
+layout, whose ECO routed the whole block again; it passed the same command with `--release`
+(runs/18_release.rst).
 
 ## Targets and results
 
-Figures marked run 14 are from the whole sign-off run on commit 9a8c3d0
-(runs/14_signoff.rst, runs/signoff.csv). The release run (run 18, commit ff9e78b) rebuilt the
-same layout from an empty build folder and measured every one of them again to the digit given
-here (runs/18_release.rst). The layout is that of runs 12 and 13, built with the same
-flow files.
+Figures marked run 20 are from the whole sign-off run that built commit 8d63fb8's layout from an
+empty build folder (runs/20_signoff_incremental_eco.rst, runs/signoff.csv). Its stages up to
+detailed routing repeated those of runs 12 and 18 byte for byte; the ECO then routed only the
+nets that it changed.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 977.5 ps | setup slack +39.9 ps at SS, +309.6 ps at TT, +353.4 ps at FF, extracted, propagated clocks | run 14 | 9a8c3d0 |
-| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +18.7 ps at SS, +14.5 ps at TT, +11.6 ps at FF | run 14 | 9a8c3d0 |
-| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 14 | 9a8c3d0 |
-| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 44.1 ps worst slew; port skew 43.9 ps at most (limit 48.9) | run 14 | 9a8c3d0 |
-| size | about 50,000 cells, 14 SRAMs | 48,033 synthesized cells at LANES = 112, 14 SRAMs; 55,745 placed cells after the tree and repairs | run 14 | 9a8c3d0 |
-| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 14 | 9a8c3d0 |
-| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 14 | 9a8c3d0 |
-| report latency | at most 200 cycles | 136 (bench, workload run) | run 14 | 9a8c3d0 |
-| outline | 2:1, 52% starting utilization | 255.42 x 127.71 um die (32,620 um2, aspect 2.00), 51.9% at floorplan, 57.9% final | runs 12, 14 | d7cb546, 9a8c3d0 |
-| SLVT share | at most 25% of cells | 6.83% (3,810 of 55,745 cells) | run 14 | 9a8c3d0 |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 14 | 9a8c3d0 |
-| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | runs 13, 14 | 8be6d12, 9a8c3d0 |
-| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 266.6 ps at SS, 254.2 ps at TT, 260.3 ps at FF | run 14 | 9a8c3d0 |
-| static IR drop | 2% per rail | VDD 1.112% (7.8 mV), VSS 1.043%, at 80.6 mW (59.8 mW of it the SRAMs' estimated power) | run 14 | 9a8c3d0 |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows, and three other draws in run 15; 28,787 markers in 17 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | runs 14, 15 | 9a8c3d0 |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 8 of 9,639 register next states, which passed 64 random runs of 20,000 cycles | run 14 | 9a8c3d0 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 14 | 9a8c3d0 |
-| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 14 | 9a8c3d0 |
+| core clock | 977.5 ps | setup slack +38.5 ps at SS, +308.0 ps at TT, +348.5 ps at FF, extracted, propagated clocks | run 20 | 8d63fb8 |
+| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +18.0 ps at SS, +14.3 ps at TT, +14.0 ps at FF | run 20 | 8d63fb8 |
+| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 20 | 8d63fb8 |
+| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 43.9 ps worst slew; port skew 42.6 ps at most (limit 48.9) | run 20 | 8d63fb8 |
+| size | about 50,000 cells, 14 SRAMs | 48,033 synthesized cells at LANES = 112, 14 SRAMs; 55,745 placed cells after the tree and repairs | run 20 | 8d63fb8 |
+| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 20 | 8d63fb8 |
+| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 20 | 8d63fb8 |
+| report latency | at most 200 cycles | 136 (bench, workload run) | run 20 | 8d63fb8 |
+| outline | 2:1, 52% starting utilization | 255.42 x 127.71 um die (32,620 um2, aspect 2.00), 51.9% at floorplan, 57.9% final | run 20 | 8d63fb8 |
+| SLVT share | at most 25% of cells | 6.83% (3,810 of 55,745 cells) | run 20 | 8d63fb8 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 20 | 8d63fb8 |
+| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 20 | 8d63fb8 |
+| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 257.1 ps at SS, 247.5 ps at TT, 256.6 ps at FF | run 20 | 8d63fb8 |
+| static IR drop | 2% per rail | VDD 1.127% (7.9 mV), VSS 1.057%, at 80.6 mW (59.8 mW of it the SRAMs' estimated power) | run 20 | 8d63fb8 |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows, and three other draws, seeds 31 to 33; 28,944 markers in 16 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 20 | 8d63fb8 |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 8 of 30,014 compare points, which rest on 20,000 random cycles | run 20 | 8d63fb8 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 20 | 8d63fb8 |
+| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 20 | 8d63fb8 |
 
 ## Using it
 
@@ -56,7 +58,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make place` | kit set-up, synthesis, floorplan, power grid and placement, each stage saving a database under `build/` |
 | `make check` | holds the placed design to the floorplan and scan targets |
 | `make route` | clock tree, global and detailed routing with repair at SS, TT and FF |
-| `make eco` | the ECO on the routed database: hold, setup, slew and clock-edge repairs, then routing again (`ECO_ROUTE=full`, the default, routes the whole block; `incremental` only the changed nets) |
+| `make eco` | the ECO on the routed database: hold, setup, slew and clock-edge repairs, then routing of the changed nets only (`ECO_ROUTE=incremental`, the default; `full` routes the whole block again) |
 | `make gds` | GDS and the layout picture from the final DEF |
 | `make views` | the hand-off views of the final database in build/views/ |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run` in `func` and `shift`, and the project's own checks (`make verify`) |
@@ -68,8 +70,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases/ from the model |
 
 Stages rerun when the content of their inputs changes, so a build folder can be reused. Every
-result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`, which takes
-about five and a half hours on a 15-core machine.
+result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`, which took
+4 hours 5 minutes on a 15-core machine in run 20.
 
 The documents are in doc/: the specification (doc/specification.rst), the interface seen at the
 ports and registers (doc/interface.rst), the review table of the plan (doc/design_review.rst) and
@@ -106,13 +108,15 @@ and its verdict lines) and a SHA-256 list of every file.
 | holds | build/release/: the GDS, LEF, final netlist, six Liberty views, SPEF of each corner, six SDCs headed `from run 18, commit ff9e78b`, signoff/report.json and signoff/verdict.txt, with SHA256SUMS over the 19 files |
 
 The release run was made without `--record`, so the `record` check held it to the figures that
-run 14 committed in runs/signoff.csv, and `rebuilt` held its views to views/. The build folder
-and build/release/ are not committed; `make signoff` and `make release` at the tag rebuild them
-(5 hours 12 minutes on a 15-core machine in run 18, runs/18_release.rst).
+run 14 had committed in runs/signoff.csv, and `rebuilt` held its views to views/, both as they
+stand at the tag. Since run 20 both hold the figures and views of the incremental-ECO layout,
+which is not released. The build folder and build/release/ are not committed; `make signoff`
+and `make release` at the tag rebuild them (5 hours 12 minutes on a 15-core machine in run 18,
+runs/18_release.rst).
 
 ## Status
 
-Closed: every check of the sign-off command in `func` and `shift` at SS, TT and FF (run 14),
+Closed: every check of the sign-off command in `func` and `shift` at SS, TT and FF (run 20),
 and the project's own checks on the same database (`make verify`: scan shift through all 17
 chains, the four-state reset run, floorplan and scan targets, utilization and SLVT share, the
 withdrawn shape in netlist, DEF and GDS, the bench's pass cycles against the model's, the timing
@@ -122,11 +126,15 @@ The scan-enable tree is built by location (runs/11, runs/12), the grid has M8 an
 and M6 straps at 4.32 um over the SRAMs (doc/specification.rst, Power and layers), and hold is
 repaired to 15 ps at global route and 14 ps in the ECO.
 
-Release 1.0 (run 18) rebuilt the signed-off layout from an empty build folder and passed the
-whole sign-off run with `--release`.
+The ECO on the routed database routes only the nets that it changed and keeps every other wire
+(`ECO_ROUTE=incremental`, the default). In run 20 it routed 166 nets again in 41 minutes at 7
+threads, and 4 other nets had their wires changed by the router
+(runs/20_signoff_incremental_eco.rst).
 
-Open: the signed-off layout comes from an ECO stage that routed the whole block again; the
-incremental route now works in a probe but is not the default (see Known weaknesses).
+Release 1.0 (run 18, tag v1.0) rebuilt the layout of runs 13 and 14, whose ECO routed the whole
+block again, from an empty build folder and passed the whole sign-off run with `--release`. The
+layout of run 20 has not been released: a release of it needs `make signoff
+SIGNOFF_FLAGS=--release` and `make release` on this commit.
 
 RTL freeze: the RTL is frozen at commit e01b093 (see the specification). Later changes to rtl/
 need a reason from a report, a review or a failing test.
@@ -151,19 +159,18 @@ The survivors change nothing that a port can show:
 
 ## Known weaknesses
 
-- The signed-off layout comes from an ECO stage that routed the whole block again
-  (`ECO_ROUTE=full`, the default, 97 minutes of routing at 7 threads in run 13). Routing only
-  the changed nets (`ECO_ROUTE=incremental`) stopped on DRT-1231 at a pin of an untouched net,
-  because the router reads about 640 spacing markers on the clock-tree nets' wires at their pins
-  and rips up nets around them. With the clock-tree rules taken off the nets that it keeps, a
-  probe of that route on run 12's database routed the 166 changed nets clean, changed the wires
-  of 4 other nets, and took 50.5 minutes for the whole stage at 6 threads
-  (runs/19_eco_route_probes.rst). The fix is in `flow/eco.tcl`, but the committed stage has not
-  run in that mode, and the incremental route is not the default, since the final layout would
-  then differ from the signed-off one.
+- The incremental ECO route takes the clock-tree non-default rules off the nets that it keeps,
+  because the router reads about 640 spacing markers on those wires at their pins and then rips up
+  nets around them (runs/19_eco_route_probes.rst). The rules go back on before the database is
+  written, but while they are off a new wire may be drawn next to a kept clock wire at the default
+  spacing rather than the rule's, and the sign-off `routing` check holds such nets to the LEF's
+  spacing only, so it would not see that. The route still changed the wires of 4 nets that it was
+  not asked to route. Its retry on DRT-1231 (routing the nets of that pin's cell again) and its
+  fall-back to a whole-block route have not run, since run 20's route completed at the first
+  attempt.
 - The sign-off command's `rtl` check failed on probe 3's layout (64 of 9,625 register next
   states reported as different, 5 and 6 registers without a partner), although that final
-  netlist is byte for byte the one on which it passed in runs 14 and 18
+  netlist is byte for byte the one on which it passed in runs 14, 18 and 20
   (runs/19_eco_route_probes.rst). The cause was not found, so a single `rtl` result is not
   known to repeat.
 - The SRAM timing views are typical-only, so every figure that rests on them is an estimate, and
@@ -171,8 +178,9 @@ The survivors change nothing that a port can show:
 - The flow's own timing after routing uses one extraction for every corner. The figures above
   are the sign-off command's.
 - The timing abstract reads clock-to-output at SS a few ps optimistic against flat timing (up to
-  7.0 ps on the views of run 14), within the abstract check's 10 ps tolerance
-  (runs/17_views_and_abstract.rst). The views cover `func` only.
+  7.6 ps on the views of run 20), within the abstract check's 10 ps tolerance
+  (runs/17_views_and_abstract.rst, runs/20_signoff_incremental_eco.rst). The views cover `func`
+  only.
 - The empty-slot report encoding can never reach the ports, since every allowed pass sorts at
   least 12 lanes; only the model's tests cover it.
 - A change of BUSY one or two cycles early cannot be seen from the ports, because STATUS reaches
@@ -181,5 +189,6 @@ The survivors change nothing that a port can show:
   byte in those two edges is still taken.
 - The checks on internal signals (preload stream, reset edges) run only on the RTL
   (`make verify-probes`), since the sign-off bench keeps to the ports for the gate-level runs.
-- The DRC deck of the kit is judged on a sample of windows in each run; runs/15 adds three
-  other draws on the final GDS, and the rest of the die is not checked.
+- The DRC deck of the kit is judged on a sample of windows in each run; run 20 adds three other
+  draws on its final GDS (and runs/15 three on the layout of run 13), and the rest of the die is
+  not checked.
