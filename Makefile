@@ -24,9 +24,9 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 KIT_CHECK = $(PYTHON) flow/kit.py --check
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn place check clean FORCE
+.PHONY: all kit synth floorplan pdn place spares check clean FORCE
 
-all: place
+all: spares
 
 # A stage reruns when the content of its inputs changes, not their dates
 define inputs
@@ -90,12 +90,22 @@ $(BUILD)/place/rime_acq.odb: $(BUILD)/place/inputs.sha
 		$(OPENROAD_RUN) -log $(@D)/place.log flow/place.tcl
 	$(KIT_CHECK) $(BUILD)/synth/rime_acq.v $(@D)/rime_acq.def
 
-# floorplan and scan targets on the placed design
-check: $(BUILD)/place/rime_acq.odb
+# spare cells
+spares: $(BUILD)/spares/rime_acq.odb
+
+$(BUILD)/spares/inputs.sha: flow/spares.tcl flow/scan.tcl flow/libraries.tcl $(BUILD)/place/rime_acq.odb FORCE
+	$(inputs)
+
+$(BUILD)/spares/rime_acq.odb: $(BUILD)/spares/inputs.sha
+	STAGE_DIR=$(@D) DB_IN=$(BUILD)/place/rime_acq.odb \
+		$(OPENROAD_RUN) -log $(@D)/spares.log flow/spares.tcl
+
+# floorplan, scan and spare targets on the placed design
+check: $(BUILD)/spares/rime_acq.odb
 	DB_IN=$< FLOORPLAN_DB=$(BUILD)/floorplan/rime_acq.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/spares
 
 # verification
 SIGNOFF ?= signoff
@@ -115,10 +125,10 @@ bench:
 	$(SIGNOFF) run signoff/rime_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design, in both modes
-early: $(BUILD)/place/rime_acq.odb
+early: $(BUILD)/spares/rime_acq.odb
 	$(SIGNOFF) run signoff/rime_acq.toml --early $< --out $(SIGNOFF_OUT)/early
 
-test: model-test vectors bench verify-probes place check early
+test: model-test vectors bench verify-probes spares check early
 
 ci: test
 

@@ -9,11 +9,11 @@ SRAM_LEFS = $(shell awk '!/^#/ {print $$2}' $(KIT_MACROS))
 # clock trees, SRAM clock tree, repair at both corners
 cts: $(BUILD)/cts/rime_acq.odb
 
-$(BUILD)/cts/inputs.sha: flow/cts.tcl $(BACKEND_TCL) $(SDC_FUNC) $(KIT_MACROS) $(BUILD)/place/rime_acq.odb FORCE
+$(BUILD)/cts/inputs.sha: flow/cts.tcl $(BACKEND_TCL) $(SDC_FUNC) $(KIT_MACROS) $(BUILD)/spares/rime_acq.odb FORCE
 	$(inputs)
 
 $(BUILD)/cts/rime_acq.odb: $(BUILD)/cts/inputs.sha
-	STAGE_DIR=$(@D) DB_IN=$(BUILD)/place/rime_acq.odb \
+	STAGE_DIR=$(@D) DB_IN=$(BUILD)/spares/rime_acq.odb \
 		$(OPENROAD_RUN) -log $(@D)/cts.log flow/cts.tcl
 
 # global route with repair, detailed route, fill

@@ -261,7 +261,9 @@ set scan {}
 set synchronizers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFFH} $master] && [string match {u_*rst_sync.*} [$inst getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[regexp {^DFFH} $master] && [string match {u_*rst_sync.*} [$inst getName]]} {
         incr synchronizers
     } elseif {[regexp {^DFFH} $master]} {
         incr plain
@@ -367,6 +369,159 @@ if {$mean > 0 && [tcl::mathfunc::max {*}$core_lengths] > 1.1 * $mean} {
 }
 verdict scan_chains [expr {![llength $bad] && $missing == 0}] \
     "17 chains of [join $lengths /] flops, $missing scan flops in no chain[expr {[llength $bad] ? ", [join [lrange $bad 0 4] {, }]" : ""}]"
+
+# spare cells: count, mix, tie-offs, reach
+# A cluster holds 17 gates, its flops and one tie-off cell; clusters with ring_clk flops serve the
+# register ring. The limits are derived in the specification (Spare cells).
+set spare_share {0.8 1.2}
+set spare_reach {clk 55.0 ring 20.0}
+set spare_gates {NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1
+    AO22x1 1 INVx2 2 BUFx2 2 TIEHIx1 1 TIELOx1 2}
+set spare_flops {clk 2 ring 3}
+set spare_clusters {clk 25 ring 2}
+
+set clusters [dict create]
+set others 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster $inst
+    } else {
+        incr others
+    }
+}
+
+set bad {}
+set spares 0
+set used 0
+set sites {}
+dict for {cluster members} $clusters {
+    set masters [dict create]
+    set domains {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} master
+        dict incr masters $master
+        if {[regexp {_(clk|ring)_flop[0-9]+$} [$inst getName] -> domain]} {
+            lappend domains $domain
+        }
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set domains [lsort -unique $domains]
+    set expected $spare_gates
+    if {[llength $domains] == 1} {
+        lappend expected SDFHx1 [dict get $spare_flops $domains]
+    }
+    if {[lsort -stride 2 $masters] ne [lsort -stride 2 $expected]} {
+        lappend bad "$cluster mix [lsort -stride 2 $masters]"
+    }
+    lappend sites [list $cluster $domains [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    incr spares [expr {[llength $members] - 1}]
+
+    # every input of an unused spare on the cluster's tie-off, outputs open
+    set tie [$block findInst ${cluster}_tie]
+    set tie_net [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm L] getNet]}]
+    if {$tie_net eq "NULL"} {
+        lappend bad "$cluster has no tie-off"
+        continue
+    }
+    foreach inst $members {
+        if {$inst eq $tie} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set loaded 1
+            }
+        }
+        if {$loaded} {
+            incr used
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+                lappend bad "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+            }
+        }
+    }
+}
+set by_domain {clk 0 ring 0}
+foreach site $sites {
+    foreach domain [lindex $site 1] {
+        dict incr by_domain $domain
+    }
+}
+dict for {domain number} $spare_clusters {
+    if {[dict get $by_domain $domain] != $number} {
+        lappend bad "[dict get $by_domain $domain] $domain clusters for $number"
+    }
+}
+set share [expr {$others ? 100.0 * $spares / $others : 0.0}]
+verdict spare_cells [expr {![llength $bad] && $share >= [lindex $spare_share 0] && $share <= [lindex $spare_share 1]}] \
+    [format "%d spares in %d clusters, %.2f%% of %d other cells, %d in use%s" $spares [dict size $clusters] $share $others $used \
+        [expr {[llength $bad] ? ", [join [lrange $bad 0 4] {, }]" : ""}]]
+
+# Domain of each cell: ring_clk registers and the logic in their data cones, clk for the rest
+set ring [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] eq "ring_clk"} {
+        dict set ring $inst 1
+        lappend queue [$inst findITerm D]
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[dict exists $ring $inst] || [$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+        dict set ring $inst 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend queue $input
+            }
+        }
+    }
+}
+
+# reach: the largest distance from a cell to the nearest cluster with a flop of its domain
+set worst {clk {0.0 {}} ring {0.0 {}}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set domain [expr {[dict exists $ring $inst] ? "ring" : "clk"}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest inf
+    foreach site $sites {
+        lassign $site cluster domains site_x site_y
+        if {$domain ni $domains} continue
+        set nearest [expr {min($nearest, hypot($x - $site_x, $y - $site_y))}]
+    }
+    set nearest [expr {$nearest / $dbu}]
+    if {$nearest > [lindex [dict get $worst $domain] 0]} {
+        dict set worst $domain [list $nearest [$inst getName]]
+    }
+}
+set reach_ok 1
+set reach_text {}
+foreach domain {clk ring} {
+    lassign [dict get $worst $domain] distance name
+    if {$distance > [dict get $spare_reach $domain]} {
+        set reach_ok 0
+    }
+    lappend reach_text [format "%s %.1f um (%s), limit %.1f" $domain $distance $name [dict get $spare_reach $domain]]
+}
+verdict spare_reach $reach_ok "[dict size $ring] ring cells, [join $reach_text {; }]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

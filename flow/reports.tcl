@@ -18,18 +18,27 @@ proc stage_report {stage_dir corners} {
     set cells 0
     set slvt 0
     set area 0.0
+    set spares 0
+    set spare_area 0.0
     set dbu [$block getDefUnits]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+            continue
+        }
         incr cells
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
         }
     }
-    puts $summary [format "cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt \
+    puts $summary [format "cells %d, area %.1f um2, SLVT %d (%.1f%%), spare cells apart" $cells $area $slvt \
         [expr {100.0 * $slvt / $cells}]]
+    puts $summary [format "spare cells %d with their tie-offs, area %.1f um2" $spares $spare_area]
 
     set slews [lmap pin [get_pins -of_objects [all_registers] -filter "is_register_clock==1"] {
         get_property $pin slew_max

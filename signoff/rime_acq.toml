@@ -118,6 +118,13 @@ says = "FAIL combiner_column"
 needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb"]
 
 [[fault]]
+name = "spare_cluster_removed"
+build = "openroad -exit -no_init -threads 2 tests/faults/spare_cluster_removed.tcl"
+command = "make verify-floorplan DB=build/final/rime_acq.odb"
+says = "FAIL spare_cells"
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb"]
+
+[[fault]]
 name = "slvt_swap"
 build = "openroad -exit -no_init -threads 2 tests/faults/slvt_swap.tcl"
 command = "make verify-cells DB=build/final/rime_acq.odb"

@@ -2,11 +2,11 @@
 
 VERIFY_OUT ?= $(BUILD)/verify
 VERIFY_TIMEOUT ?= 1800
-DB ?= $(BUILD)/place/rime_acq.odb
+DB ?= $(BUILD)/spares/rime_acq.odb
 FLOORPLAN_DB ?= $(BUILD)/floorplan/rime_acq.odb
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 NETLIST ?= $(BUILD)/synth/rime_acq.v
-DEF ?= $(BUILD)/place/rime_acq.def
+DEF ?= $(BUILD)/spares/rime_acq.def
 GDS ?= $(BUILD)/final/rime_acq.gds
 BENCH_REPORT ?= $(SIGNOFF_OUT)/function/report.json
 PYTHON_EXE ?= /opt/eda/bin/python3
