@@ -327,6 +327,82 @@ took up to 9 ps of hold from the global-route figures in run 08, so hold is repa
 global route and to 14 ps in the ECO on the routed database, and setup to 20 ps there. In run 20
 sign-off read +14.0 ps of hold at FF and +38.5 ps of setup at SS.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that a late fix can be made in metal alone, with the base
+layers unchanged. They are physical additions, not in the RTL, and serve no function until a fix
+uses them. A flow stage after placement (``flow/spares.tcl``) adds them in clusters, before the
+clock trees, so that the trees, repairs and routing are built around them.
+
+A late fix in this design most likely touches the status and command logic of either clock
+domain (the sequencer, the report unit, the combiner's control, the clock crossing and the ring
+node), or a lane's control in the lane array. Such a fix typically adds a status or command bit,
+a decode of a few existing signals, a compare, or a changed select. Each cluster therefore holds
+the following cells (LVT, the design's main flavour):
+
+===================  =====  ===============================================
+cell                 count  use in a fix
+===================  =====  ===============================================
+SDFHx1               2 (3)  a new register bit; three in a ring cluster
+NAND2x1, NOR2x1      2, 2   decodes and enables
+AOI21x1, OAI21x1     1, 1   set and clear terms of a status bit
+AOI22x1, OAI22x1     1, 1   two-way selects and wider decodes
+XOR2x1, XNOR2x1      1, 1   compares, parity, polarity changes
+AO22x1               1      a 2:1 mux with one of the cluster's inverters
+INVx2                2      polarity, the mux's select
+BUFx2                2      drive and hold delay
+TIEHIx1, TIELOx1     1, 1   constant fixes
+===================  =====  ===============================================
+
+The library has no 2:1 mux cell, so AO22x1 with an inverter takes its place. One more TIELOx1
+per cluster (``spare_cNN_tie``, net ``spare_cNN_low``) ties every input of the cluster's spares
+low. The outputs are left open. A clk cluster thus has 19 spares and a ring cluster 20.
+
+Clusters sit on a regular 30 µm pitch over the standard-cell area, at each grid point whose 30 µm
+square holds at least one placed cell per µm² (the dense logic holds about 3.5). More sit beside
+the control logic. Each 15 µm tile with at least 24 control registers of one domain gets a cluster
+at its centre: every ``ring_clk`` register counts for the ring domain, and on ``clk`` the registers
+of the sequencer, the report unit and the crossing, with the combiner's registers of at most
+8 bits (its valids, state and counters). Where both domains reach 24 in one tile, the ring cluster
+is placed. On this floorplan the rule gives 21 regular clusters, 4 beside the core's control logic
+and 2 ring clusters beside the ring node, that is 515 spares and 27 tie-offs, 1.05% of the other
+placed cells. The legalizer then puts each spare on the nearest free site while every other cell
+is held in place.
+
+The largest distance from a standard cell to the nearest cluster with a flop of its own domain
+(a cell belongs to the ring domain if it is a ``ring_clk`` register or lies in the data cone of
+one) is held to 55 µm on ``clk`` and 20 µm on ``ring_clk``. Inside the dense logic every cell lies
+within 21 µm of a grid point (half the diagonal of the pitch). The cells farther out are port
+buffers along the west edge and cells in the channels between the snapshot banks, up to 49 µm from
+a cluster after placement. A 55 µm wire on M5 adds about 6 ps, which a late fix on those paths can
+afford. The ring logic is compact, and its two clusters sit inside it.
+
+Every spare but the flops is marked do-not-touch, so repair and resizing leave them alone. The
+flops are not, since the clock-tree builder stops on a do-not-touch register (ODB-0370). Their
+clock, data, scan-in and scan-enable pins are tied low, so no tree reaches them and no chain
+passes through them, and their state is defined as far as a fix needs it (the unclocked flop is
+never read).
+
+A metal fix that uses a spare flop disconnects its clock pin from the tie-off and connects it to
+the nearest leaf net of its domain's clock tree (a leaf buffer's output). In metal alone no buffer
+can be added, so the fix chooses a leaf with margin in clock-pin slew and skew, and the new load
+(about 0.6 fF and a short wire) is checked by the fix's own sign-off run. The flop keeps scan-in
+and scan-enable tied low, so it stays out of the chains. In shift it captures its data input at
+each clock, and the faults in its fan-in cone and its output are not covered by the scan patterns.
+This is the usual trade for a metal fix: stitching the flop into a chain would break an existing
+chain, change its length and order, and require a new test program, which a fix after tape-out
+should avoid. A fix made before the test program is final may stitch it instead (scan-in from a
+chain flop's output, scan-enable from the nearest enable buffer).
+
+Spares are named ``spare_cNN_KIND`` (for example ``spare_c07_nand21``), with flops named
+``spare_cNN_clk_flopN`` or ``spare_cNN_ring_flopN``, so ``get_cells spare_*`` finds them all.
+Cell counts, utilization and the SLVT share are reported with the spares apart, and the size
+target is the synthesized count. The floorplan and scan check (``make check``, ``make
+verify-floorplan``) holds 25 clk and 2 ring clusters, the mix above in each, a spare share of 0.8%
+to 1.2% of the other cells, every input of an unused spare on its cluster's tie-off, and the two
+distance limits.
+
 
 Clocks, resets and modes
 ------------------------

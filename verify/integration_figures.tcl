@@ -475,6 +475,42 @@ if {$corner eq "slow"} {
     lappend rows [list all "" $total "" "" ""]
     table "Scan chains (every hop traced in the database)" \
         {chain clock flops "scan in" "scan out" "scan out is"} $rows
+
+    # spare clusters: centre, extent, domain of the flops, cells
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+        }
+    }
+    set rows {}
+    dict for {cluster members} [lsort -stride 2 $clusters] {
+        set xs {}
+        set ys {}
+        set domain ""
+        set used 0
+        foreach inst $members {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            regexp {_(clk|ring)_flop[0-9]+$} [$inst getName] -> domain
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1
+                        && ![string match *_tie [$inst getName]]} {
+                    incr used
+                }
+            }
+        }
+        set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        lappend rows [list $cluster [um [mean $xs]] [um [mean $ys]] [um $extent] $domain \
+            [expr {[llength $members] - 1}] $used]
+    }
+    if {![llength $rows]} {
+        error "integration: no spare cells in the database"
+    }
+    table "Spare clusters (centre and extent of the cells, um)" \
+        {cluster x y extent "flop domain" spares used} $rows
 }
 
 # clocks
