@@ -469,12 +469,38 @@ The 17 chains hold 9,617 flops. A full load takes 587 shift cycles, 5.87 µs at 
 Timing abstract
 ---------------
 
-``make views`` writes the abstract LEF, the netlist, a SPEF for each corner, the SDC of each mode
-at each corner with the budgets resolved to numbers, and two Liberty views at each of SS, TT and
-FF. The LEF and the Liberty views are also kept in the repository's views/. The
-late view serves setup (``rime_acq_SS.lib``, ``rime_acq_TT.lib`` and ``rime_acq_FF.lib``) and the
-early view hold (``rime_acq_SS_early.lib`` and so on). They are written from the final database,
-with its extracted parasitics, in run 20.
+``make views`` writes the hand-off views from the final database, one OpenROAD session a corner,
+into build/views/. The LEF and the six Liberty views are also committed in the repository's views/,
+and the whole sign-off run holds them to the ones it builds (``[[rebuilt]]``). The late view serves
+setup (``rime_acq_SS.lib``, ``rime_acq_TT.lib`` and ``rime_acq_FF.lib``) and the early view hold
+(``rime_acq_SS_early.lib`` and so on). They are written from the final database, with its
+extracted parasitics, in run 20.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``rime_acq.gds``
+     - the layout
+   * - ``rime_acq.lef``
+     - abstract with the pins, obstructions on M1 to M7 and the M8 and M9 supply pins
+   * - ``rime_acq_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Liberty timing abstract for setup (late), written from the functional SDC without
+       ``set_driving_cell``
+   * - ``rime_acq_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - the same for hold (early)
+   * - ``rime_acq.v``
+     - final netlist without physical-only cells
+   * - ``rime_acq_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each corner
+   * - ``rime_acq_func_*.sdc``, ``rime_acq_shift_*.sdc``
+     - each mode's constraints at each corner, with every port reference resolved to a number,
+       headed by the run and commit they came from
+
+``make release RUN=N`` adds the sign-off report of run N (report.json and its verdict lines) and a
+SHA-256 list of every file, in build/release/.
 
 The chip times setup with the late view and hold with the early view of the same corner. The
 block's derates (5% on cells and nets, 10% on the SRAMs) are inside both, so the chip must not
@@ -538,27 +564,44 @@ macros. None of them reaches the die edge, so the chip needs no keep-out beyond 
 reach the pins, which it approaches on M4 or M5 from outside.
 
 
-Open items and known weaknesses
--------------------------------
+Open items
+----------
 
 The ECO on the routed database routes again only the nets of the cells that it changed and keeps
 every other wire, so a later metal or functional ECO moves few wires. In run 20 it routed 166 nets
-again, and the router changed the wires of 4 nets that it had not been asked to route. The clock
-and routing figures above must be printed again after any ECO. To route, it takes the clock-tree
-non-default rules off the nets that it keeps and puts them back before writing the database, so
-the kept clock wires stay as the routing stage drew them.
+again in 41 minutes at 7 threads, and the router changed the wires of 4 nets that it had not been
+asked to route. The clock and routing figures above must be printed again after any ECO.
 
-The weaknesses that concern the chip are these.
+These items are open. Those that concern verification alone, such as the repeatability of the
+sign-off command's ``rtl`` check, are listed in the Rime-ACQ specification (section Verification,
+Open items).
 
+* To route, the ECO takes the clock-tree non-default rules off the nets that it keeps, because the
+  router reads about 640 spacing markers on those wires at their pins and then rips up nets around
+  them (run 19, Probes of the ECO's incremental route). The rules go back on before the database is
+  written, so the kept clock wires stay as the routing stage drew them. While the rules are off,
+  though, a new wire may be drawn next to a kept clock wire at the default spacing rather than the
+  rule's. The sign-off ``routing`` check holds such nets to the LEF's spacing only, so it would not
+  see that.
+* The ECO route's retry on DRT-1231 (routing the nets of that pin's cell again) and its fall-back to
+  a whole-block route have not run, since run 20's route completed at the first attempt.
 * The SRAM timing views are typical-only, and the block carries them at every corner with a 10%
   derate, so every figure resting on them is an estimate. These are the SRAM rows of the insertion
   tables and the block's margins at SRAM pins.
+* Three quarters of the IR check's load is the SRAMs' estimated power, so the block's drop is an
+  estimate too.
 * The block is timed at every corner with one extraction, as ASAP7 has one set of extraction
-  rules.
+  rules. The flow's own timing after routing does the same. The timing figures of the README are
+  the sign-off command's.
 * Hold at the top usually reads a few ps worse than in the block alone. The specification's
   sign-off margins are +10 ps of hold at FF on every endpoint, SRAM inputs included, and +20 ps of
   setup at SS.
-* On the views of run 20 the abstract check read clock-to-output at SS up to 7.6 ps optimistic, so
-  the chip should keep about 8 ps of margin there.
+* The timing abstract reads clock-to-output at SS a few ps optimistic against flat timing, up to
+  7.6 ps on the views of run 20, within the abstract check's 10 ps tolerance (run 17, Hand-off views
+  and the abstract check, and run 20). The chip should keep about 8 ps of margin there. The views
+  cover ``func`` only.
 * A reset reaches the logic on the second clock edge after the port falls, so a sample or ring byte
   in those two edges is still taken.
+* The kit's DRC deck is judged on a sample of windows in each run. Run 20 adds three other draws on
+  its final GDS, and run 15 three on the layout of run 13. The four draws of run 20 cover 147 of the
+  die's 338 windows, and the rest of the die is not checked.

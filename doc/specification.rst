@@ -364,6 +364,10 @@ chains. Clock gates (ICG cells behind
 ``rime_clock_gate``) sit on each lane group's accumulators, shadows and code chain, and on the
 capture, combiner and wipe-off registers.
 
+The ``scan_en`` net reaches the SE pins of 9,617 scan flops and 73 clock gates, so placement builds
+its buffer tree by location after stitching, with leaves of at most 16 enables a few microns across
+(run 11, Probes for the grid and the scan-enable tree, and run 12).
+
 Resets
 ~~~~~~
 
@@ -886,6 +890,53 @@ Floorplan. The remaining budgets are these.
    * - east side after the last sample
      - L + 15 cycles to a final sorter
      - the drain takes L of them
+
+
+Verification
+------------
+
+The sign-off command runs the bench on the RTL and on the synthesized and final netlists, measures
+its line and branch coverage, and plants mutants in the RTL to see that the bench catches them. The
+project's own checks (``make verify``) add the scan shift through all 17 chains, the four-state
+reset run, the floorplan and scan targets, utilization and SLVT share, the withdrawn shape in
+netlist, DEF and GDS, the bench's pass cycles against the model's, the timing abstract against flat
+timing, and the bench with checks on internal signals. The README gives the figures of the latest
+run.
+
+Mutants
+~~~~~~~
+
+The default draw catches 28 of 30 mutants and 19 of 20 in control logic, the draw of seed 11
+30 of 30 and 19 of 20, and that of seed 12 29 of 30 and 18 of 20 (run 16, Mutants: two more
+draws). The survivors change nothing that a port can show.
+
+* Default #5 and seed 11 #101 change the reset term of a shadow clock gate in
+  ``rime_lane_group``. The shadows have no reset and are loaded at a segment's last sample before
+  they drain, so the clocks that the gate misses in reset change nothing.
+* Default #23 and seed 12 #97 add a code RAM read after a flush in ``rime_code_reader``. The next
+  pass's set-up fetches its own word before the first read, so the extra word is never used.
+* Default #92 counts the read flags outside a pass in ``rime_sequencer``, which ``read_valid``
+  masks.
+* Seed 12 #11 inverts the test pin of one accumulator clock gate, so the clock of four lanes runs
+  between valid samples. Every segment starts with a sample flagged segment-first, which reloads
+  the accumulator, and within a pass a sample arrives in every cycle.
+* Seed 12 #93 leaves ``pass_bin`` without reset. Every accepted ACQUIRE or SEARCH loads it before
+  its first pass, and the combiner reads it only at a pass's last sample.
+
+Open items
+~~~~~~~~~~
+
+* The sign-off command's ``rtl`` check failed on the layout of probe 3 (64 of 9,625 register next
+  states reported as different, and 5 and 6 registers without a partner), although that final
+  netlist is byte for byte the one on which it passed in runs 14, 18 and 20 (run 19, Probes of the
+  ECO's incremental route). The cause was not found, so a single ``rtl`` result is not known to
+  repeat.
+* The empty-slot report encoding can never reach the ports, since every allowed pass sorts at
+  least 12 lanes. Only the model's tests cover it.
+* A change of BUSY one or two cycles early cannot be seen from the ports, because STATUS reaches
+  the ring about nine ring cycles late.
+* The checks on internal signals (preload stream, reset edges) run only on the RTL
+  (``make verify-probes``), since the sign-off bench keeps to the ports for the gate-level runs.
 
 
 RTL freeze
