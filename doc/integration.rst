@@ -573,8 +573,8 @@ again in 41 minutes at 7 threads, and the router changed the wires of 4 nets tha
 asked to route. The clock and routing figures above must be printed again after any ECO.
 
 These items are open. Those that concern verification alone, such as the repeatability of the
-sign-off command's ``rtl`` check, are listed in the Rime-ACQ specification (section Verification,
-Open items).
+sign-off command's ``rtl`` check and the reset exceptions of ``shift``, are listed in the Rime-ACQ
+specification (section Verification, Open items).
 
 * To route, the ECO takes the clock-tree non-default rules off the nets that it keeps, because the
   router reads about 640 spacing markers on those wires at their pins and then rips up nets around

@@ -436,6 +436,181 @@ acknowledged seeing it low. When the ring side sees ``core_ready`` low it withdr
 request and sets ERR_DROPPED. After its reset the core takes a request only once it has seen the
 request low. A command is thus run once or reported as dropped, never run twice.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode's SDC relaxes timing in two places only, the crossings between ``clk`` and
+``ring_clk`` and the paths from the two reset ports, and selects the mode by case analysis on
+``scan_en`` and ``test_mode``. The table lists every exception and case analysis of both SDC files
+with the endpoints whose paths it covers. The reason is the comment above the exception in the SDC,
+and "same clock" counts the covered endpoints that a path starting and ending on one clock reaches.
+
+The rows are printed by ``make exceptions-table`` (verify/exceptions.tcl) and pasted here. It reads
+the placed database and each mode's SDC in an OpenROAD session at SS, holds the path exceptions back
+while the SDC is read, and then finds every path that each exception matches, constrained or not,
+on the side it acts on (setup for ``set_max_delay``, hold for ``set_false_path -hold``). A case
+analysis is lifted one at a time, and its row counts the endpoints that the constant takes out of
+timing and the gate inputs at which it stops paths. The script stops with an error at an exception
+that has no comment or matches no path. It did so with the comment above the ``func`` reset
+exceptions deleted, and a one-bit multicycle path inside ``clk`` added to a copy of the ``func``
+SDC gave 1 in the same-clock column. The figures below come from the placed database
+of a build of commit f6a3e2f, whose synthesis and placement inputs are those of run 20. They rest
+on the netlist's registers and the SDC rather than on the wires, and the sign-off of run 20 on its
+final database recorded the same totals.
+
+.. list-table:: Timing exceptions and case analysis
+   :header-rows: 1
+   :widths: 6 20 7 35 6 26
+
+   * - mode
+     - SDC command
+     - endpoints
+     - what they are
+     - same clock
+     - reason
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]`` (line 18)
+     - 9,690
+     - 73 clock-gate SE pins (g_group[*].u_group.g_subgroup[*].u_accumulator_gate 28, g_group[*].u_group.g_subgroup[*].u_shadow_gate 28, g_group[*].u_group.u_code_gate 7, g_group[*].u_group.u_preload_gate 7, u_capture.u_gate, u_combiner.u_datapath_gate, u_wipeoff.u_gate); 9,617 flop SE pins (g_group[*] 7,042, top level 999, u_combiner 567, u_code_reader 279, u_capture 146, 9 more with 584)
+     -
+     - Scan shift off and reset synchronizers in use, as in normal operation
+   * - func
+     - ``set_case_analysis 0 [get_ports test_mode]`` (line 19)
+     - 0
+     - paths stop at 4 gate inputs that a constant holds off (AO21x1_ASAP7_75t_L A1, AO21x1_ASAP7_75t_L A2, AOI21x1_ASAP7_75t_L A1, AOI21x1_ASAP7_75t_L A2)
+     -
+     - as above
+   * - func
+     - ``set_max_delay 977.5 -from [get_clocks clk] -to [get_clocks ring_clk]`` (line 57)
+     - 50
+     - 50 flop D pins (ring_status_snap_start[*] 32, ring_status_tag[*] 8, ring_refused[*] 3, ring_status_phase[*] 2, ring_status_busy, ring_status_snap_valid, u_cdc.u_command_ack_sync.stage[0], u_cdc.u_core_ready_sync.stage[0], u_cdc.u_status_ack_sync.stage[0])
+     - 0
+     - The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer or a bus held stable under the request and acknowledge, so its delay is bounded to one core period and its hold check, which has no meaning here, is dropped.
+   * - func
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]`` (line 58)
+     - 50
+     - 50 flop D pins (ring_status_snap_start[*] 32, ring_status_tag[*] 8, ring_refused[*] 3, ring_status_phase[*] 2, ring_status_busy, ring_status_snap_valid, u_cdc.u_command_ack_sync.stage[0], u_cdc.u_core_ready_sync.stage[0], u_cdc.u_status_ack_sync.stage[0])
+     - 0
+     - as above
+   * - func
+     - ``set_max_delay 977.5 -from [get_clocks ring_clk] -to [get_clocks clk]`` (line 59)
+     - 120
+     - 120 flop D pins (cfg_dop_start[*] 32, cfg_dop_step[*] 32, cfg_code_init[*] 27, cfg_bin_count[*] 8, cfg_pass_count[*] 8, cfg_pass_first[*] 8, cmd_code[*] 2, u_cdc.u_ready_ack_sync.stage[0], u_cdc.u_request_sync.stage[0], u_cdc.u_status_request_sync.stage[0])
+     - 0
+     - as above
+   * - func
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]`` (line 60)
+     - 120
+     - 120 flop D pins (cfg_dop_start[*] 32, cfg_dop_step[*] 32, cfg_code_init[*] 27, cfg_bin_count[*] 8, cfg_pass_count[*] 8, cfg_pass_first[*] 8, cmd_code[*] 2, u_cdc.u_ready_ack_sync.stage[0], u_cdc.u_request_sync.stage[0], u_cdc.u_status_request_sync.stage[0])
+     - 0
+     - as above
+   * - func
+     - ``set_max_delay 977.5 -from [get_ports rst_n]`` (line 66)
+     - 4
+     - 2 flop RESETN pins (u_rst_sync.stage[*] 2); 2 gate inputs that a constant holds off (AO21x1_ASAP7_75t_L A2, AOI21x1_ASAP7_75t_L A2)
+     - 0
+     - Both resets are asserted asynchronously and released through a two-flop synchronizer, so they have no clock at the port. The path into each synchronizer is bounded to one period of its own clock and has no hold check.
+   * - func
+     - ``set_false_path -hold -from [get_ports rst_n]`` (line 67)
+     - 4
+     - 2 flop RESETN pins (u_rst_sync.stage[*] 2); 2 gate inputs that a constant holds off (AO21x1_ASAP7_75t_L A2, AOI21x1_ASAP7_75t_L A2)
+     - 0
+     - as above
+   * - func
+     - ``set_max_delay 20000 -from [get_ports ring_rst_n]`` (line 68)
+     - 4
+     - 2 flop RESETN pins (u_ring_rst_sync.stage[*] 2); 2 gate inputs that a constant holds off (AO21x1_ASAP7_75t_L A1, AOI21x1_ASAP7_75t_L A1)
+     - 0
+     - as above
+   * - func
+     - ``set_false_path -hold -from [get_ports ring_rst_n]`` (line 69)
+     - 4
+     - 2 flop RESETN pins (u_ring_rst_sync.stage[*] 2); 2 gate inputs that a constant holds off (AO21x1_ASAP7_75t_L A1, AOI21x1_ASAP7_75t_L A1)
+     - 0
+     - as above
+   * - shift
+     - ``set_case_analysis 1 [get_ports scan_en]`` (line 18)
+     - 9,690
+     - 73 clock-gate SE pins (g_group[*].u_group.g_subgroup[*].u_accumulator_gate 28, g_group[*].u_group.g_subgroup[*].u_shadow_gate 28, g_group[*].u_group.u_code_gate 7, g_group[*].u_group.u_preload_gate 7, u_capture.u_gate, u_combiner.u_datapath_gate, u_wipeoff.u_gate); 9,617 flop SE pins (g_group[*] 7,042, top level 999, u_combiner 567, u_code_reader 279, u_capture 146, 9 more with 584)
+     -
+     - Shift selects the scan inputs, opens every clock gate and bypasses the reset synchronizers
+   * - shift
+     - ``set_case_analysis 1 [get_ports test_mode]`` (line 19)
+     - 0
+     - paths stop at 2 gate inputs that a constant holds off (NOR2x1_ASAP7_75t_L A, NOR2x1_ASAP7_75t_L B)
+     -
+     - as above
+   * - shift
+     - ``set_max_delay 10000 -from [get_clocks clk] -to [get_clocks ring_clk]`` (line 62)
+     - 50
+     - 50 flop D pins (ring_status_snap_start[*] 32, ring_status_tag[*] 8, ring_refused[*] 3, ring_status_phase[*] 2, ring_status_busy, ring_status_snap_valid, u_cdc.u_command_ack_sync.stage[0], u_cdc.u_core_ready_sync.stage[0], u_cdc.u_status_ack_sync.stage[0])
+     - 0
+     - The tester clocks are not related, and no chain crosses between them. The functional crossings keep the bound of one shift period and lose their hold check.
+   * - shift
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]`` (line 63)
+     - 50
+     - 50 flop D pins (ring_status_snap_start[*] 32, ring_status_tag[*] 8, ring_refused[*] 3, ring_status_phase[*] 2, ring_status_busy, ring_status_snap_valid, u_cdc.u_command_ack_sync.stage[0], u_cdc.u_core_ready_sync.stage[0], u_cdc.u_status_ack_sync.stage[0])
+     - 0
+     - as above
+   * - shift
+     - ``set_max_delay 10000 -from [get_clocks ring_clk] -to [get_clocks clk]`` (line 64)
+     - 120
+     - 120 flop D pins (cfg_dop_start[*] 32, cfg_dop_step[*] 32, cfg_code_init[*] 27, cfg_bin_count[*] 8, cfg_pass_count[*] 8, cfg_pass_first[*] 8, cmd_code[*] 2, u_cdc.u_ready_ack_sync.stage[0], u_cdc.u_request_sync.stage[0], u_cdc.u_status_request_sync.stage[0])
+     - 0
+     - as above
+   * - shift
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]`` (line 65)
+     - 120
+     - 120 flop D pins (cfg_dop_start[*] 32, cfg_dop_step[*] 32, cfg_code_init[*] 27, cfg_bin_count[*] 8, cfg_pass_count[*] 8, cfg_pass_first[*] 8, cmd_code[*] 2, u_cdc.u_ready_ack_sync.stage[0], u_cdc.u_request_sync.stage[0], u_cdc.u_status_request_sync.stage[0])
+     - 0
+     - as above
+   * - shift
+     - ``set_max_delay 10000 -from [get_ports {rst_n ring_rst_n}]`` (line 70)
+     - 1,761
+     - 73 clock-gate ENA pins (g_group[*].u_group.g_subgroup[*].u_accumulator_gate 28, g_group[*].u_group.g_subgroup[*].u_shadow_gate 28, g_group[*].u_group.u_code_gate 7, g_group[*].u_group.u_preload_gate 7, u_capture.u_gate, u_combiner.u_datapath_gate, u_wipeoff.u_gate); 1,684 flop D pins (top level 706, u_code_reader 279, u_capture 146, u_sequencer 125, g_group[*] 112, 9 more with 316); 4 flop RESETN pins (u_ring_rst_sync.stage[*] 2, u_rst_sync.stage[*] 2)
+     - 1,761
+     - The resets are held inactive through a shift and still assert asynchronously, so they keep the bound of one shift period and have no hold check.
+   * - shift
+     - ``set_false_path -hold -from [get_ports {rst_n ring_rst_n}]`` (line 71)
+     - 1,761
+     - 73 clock-gate ENA pins (g_group[*].u_group.g_subgroup[*].u_accumulator_gate 28, g_group[*].u_group.g_subgroup[*].u_shadow_gate 28, g_group[*].u_group.u_code_gate 7, g_group[*].u_group.u_preload_gate 7, u_capture.u_gate, u_combiner.u_datapath_gate, u_wipeoff.u_gate); 1,684 flop D pins (top level 706, u_code_reader 279, u_capture 146, u_sequencer 125, g_group[*] 112, 9 more with 316); 4 flop RESETN pins (u_ring_rst_sync.stage[*] 2, u_rst_sync.stage[*] 2)
+     - 1,761
+     - as above
+
+The crossings cover the same 170 endpoints in both modes. On the ring side they are the 50 copies
+of the status and refusal bits and the first stages of the three acknowledge synchronizers, and on
+the core side the 120 copies of the set-up and command code and the first stages of the three
+request synchronizers. Every covered path starts on one clock and ends on the other. In ``func``
+the reset ports have no clock, so their exceptions cover only the asynchronous clears of the first
+two flops of each synchronizer and the bypass gates that ``test_mode`` holds off.
+
+In ``shift`` the reset ports carry the shift budget on their own clock (``rst_n`` on ``clk``,
+``ring_rst_n`` on ``ring_clk``), and with ``test_mode`` at 1 they reach every flop that has a reset.
+So the two reset exceptions of ``shift`` cover 1,761 endpoints, and every one of them is reached by
+a path inside one clock. These paths are bounded to one shift period instead of being checked
+against the clock, and their hold check is dropped, because the resets are held at 1 through a
+shift (Rime-ACQ integration notes, section Resets, test and scan). The project's rule asks for a
+proof or a testbench assertion for such a path, and there is neither yet (Verification, Open items).
+
+``scan_en`` is a constant in both modes, so the SE pins of the 9,617 scan flops and of the 73 clock
+gates are timed in neither. The change of ``scan_en`` between shift and capture is therefore not
+timed, as the integration notes say of a capture cycle. ``test_mode`` at 0 in ``func`` stops the reset ports' bypass at four gate
+inputs, whose paths ``shift`` times under its reset exceptions. ``test_mode`` at 1 in ``shift``
+stops the synchronizer outputs at two gate inputs, and ``func`` times their paths to the flops as
+ordinary paths.
+
+The path exceptions cover 356 endpoints in ``func`` and 3,862 in ``shift``, 4,218 in all, and the
+modes have 20,375 and 20,371 timed endpoints (those with a constrained path), 40,746 in all. These
+are the figures that the sign-off command recorded in run 20 (``excepted_endpoints``,
+``timed_endpoints`` and ``exceptions`` in runs/signoff.csv), and ``signoff run --early`` on the same
+placed database gave the same three figures. The sign-off command counts each exception in each mode on
+its own, so an endpoint under both the ``set_max_delay`` and the hold false path of one crossing
+counts twice, and one covered in both modes counts in each. Its 18 exceptions include the four
+case analyses, which add no excepted endpoints. The kit's clock-gate arc from CLK to GCLK has a
+condition that the timer reads as off with ``scan_en`` at 1, which takes most registers behind a
+gate out of ``shift`` timing. The script reads that arc without its condition, as the sign-off
+command does.
+
 
 Memories
 --------
@@ -937,6 +1112,9 @@ Open items
   the ring about nine ring cycles late.
 * The checks on internal signals (preload stream, reset edges) run only on the RTL
   (``make verify-probes``), since the sign-off bench keeps to the ports for the gate-level runs.
+* The reset exceptions of ``shift`` cover 1,761 endpoints through paths inside one clock (Timing
+  exceptions). They hold only if the resets stay at 1 through a shift, and no proof or testbench
+  assertion checks that yet.
 
 
 RTL freeze

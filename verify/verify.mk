@@ -93,3 +93,24 @@ verify-probes:
 		fi; \
 	done < $(PROBES_OUT)/runs.txt; \
 	exit $$status
+
+# Endpoints that each timing exception and case analysis covers, printed as the rows of the
+# specification's exceptions table. One openroad session a mode, on the database as given.
+EXCEPTIONS_OUT ?= $(BUILD)/exceptions
+
+.PHONY: exceptions-table
+
+exceptions-table:
+	@mkdir -p $(EXCEPTIONS_OUT)
+	rm -f $(EXCEPTIONS_OUT)/*.rows $(EXCEPTIONS_OUT)/*.totals $(EXCEPTIONS_OUT)/exceptions.rst
+	for mode in func shift; do \
+		MODE=$$mode SDC=constraints/rime_acq_$$mode.sdc DB_IN=$(DB) OUT=$(EXCEPTIONS_OUT) \
+			timeout $(VERIFY_TIMEOUT) $(OPENROAD) -exit -no_init -threads 2 verify/exceptions.tcl \
+			> $(EXCEPTIONS_OUT)/$$mode.log 2>&1 || { tail -n 20 $(EXCEPTIONS_OUT)/$$mode.log; exit 1; }; \
+	done
+	cat $(EXCEPTIONS_OUT)/func.rows $(EXCEPTIONS_OUT)/shift.rows > $(EXCEPTIONS_OUT)/exceptions.rst
+	@cat $(EXCEPTIONS_OUT)/exceptions.rst
+	@awk '{ print "exceptions " $$1 ": " $$2 " exceptions, " $$3 " excepted endpoints, " $$4 " timed endpoints"; \
+		count += $$2; excepted += $$3; timed += $$4 } \
+		END { print "exceptions, both modes: " count " exceptions, " excepted " excepted endpoints, " timed " timed endpoints" }' \
+		$(EXCEPTIONS_OUT)/func.totals $(EXCEPTIONS_OUT)/shift.totals

@@ -57,6 +57,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make release RUN=N` | the views, the sign-off report of run N and a SHA-256 list in build/release/ |
 | `make verify-abstract` | times the Liberty views around the port budgets and compares them with flat timing |
 | `make integration-figures` | prints the layout, clock and scan figures of doc/integration.rst from a final database |
+| `make exceptions-table` | prints the rows of the specification's table of timing exceptions, with the endpoints that each covers, from a placed database |
 | `make verify-probes` | the bench with checks on internal signals, on the RTL |
 | `python3 model/rime_model.py --lanes 112` | prints the model's pass cycle count and report latency |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases/ from the model |
