@@ -447,16 +447,16 @@ and "same clock" counts the covered endpoints that a path starting and ending on
 
 The rows are printed by ``make exceptions-table`` (verify/exceptions.tcl) and pasted here. It reads
 the placed database and each mode's SDC in an OpenROAD session at SS, holds the path exceptions back
-while the SDC is read, and then finds every path that each exception matches, constrained or not,
-on the side it acts on (setup for ``set_max_delay``, hold for ``set_false_path -hold``). A case
+while the SDC is read, and then finds every path that each exception matches, constrained or not, on
+the side it acts on (setup for ``set_max_delay``, hold for ``set_false_path -hold``). A case
 analysis is lifted one at a time, and its row counts the endpoints that the constant takes out of
 timing and the gate inputs at which it stops paths. The script stops with an error at an exception
 that has no comment or matches no path. It did so with the comment above the ``func`` reset
-exceptions deleted, and a one-bit multicycle path inside ``clk`` added to a copy of the ``func``
-SDC gave 1 in the same-clock column. The figures below come from the placed database
-of a build of commit f6a3e2f, whose synthesis and placement inputs are those of run 20. They rest
-on the netlist's registers and the SDC rather than on the wires, and the sign-off of run 20 on its
-final database recorded the same totals.
+exceptions deleted, and a one-bit multicycle path inside ``clk`` added to a copy of the ``func`` SDC
+gave 1 in the same-clock column. The figures below come from the placed database of a build of
+commit f6a3e2f, whose synthesis and placement inputs are those of run 20. They rest on the netlist's
+registers and the SDC rather than on the wires, and the sign-off of run 20 on its final database
+recorded the same totals.
 
 .. list-table:: Timing exceptions and case analysis
    :header-rows: 1
