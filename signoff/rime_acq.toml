@@ -132,6 +132,13 @@ says = "cell_mix: FAIL, SLVT share above 25.0%"
 needs = ["build/final/rime_acq.odb"]
 
 [[fault]]
+name = "shift_reset_se_moved"
+build = "openroad -exit -no_init -threads 2 tests/faults/shift_reset_se_moved.tcl"
+command = "make verify-shift-resets DB=build/final/rime_acq.odb"
+says = "SE is held by a tie-low, not by scan_en"
+needs = ["build/final/rime_acq.odb"]
+
+[[fault]]
 name = "withdrawn_netlist"
 build = "python3 tests/faults/withdrawn_netlist.py"
 command = "make verify-withdrawn NETLIST=build/final/rime_acq.v DEF=build/final/rime_acq.def GDS=build/final/rime_acq.gds"

@@ -14,10 +14,12 @@ VERILATOR ?= verilator
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes
+.PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes \
+	verify-shift-resets
 
 # The inputs are checked as given and never rebuilt from here
-verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes verify-abstract
+verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes verify-abstract \
+	verify-shift-resets
 
 # scan shift through every chain of the database's netlist
 verify-scan:
@@ -46,6 +48,13 @@ verify-floorplan:
 # placed utilization and SLVT share
 verify-cells:
 	DB_IN=$(DB) timeout $(VERIFY_TIMEOUT) $(OPENROAD_RUN) verify/cell_mix.tcl
+
+# The reset exceptions of shift cover paths inside one clock. The proof shows from the netlist and
+# the cells' functions that none of their endpoints can change what a shift does.
+verify-shift-resets:
+	@mkdir -p $(VERIFY_OUT)/shift_resets
+	SDC=$(SDC_SHIFT) DB_IN=$(DB) OUT=$(VERIFY_OUT)/shift_resets timeout $(VERIFY_TIMEOUT) \
+		$(OPENROAD) -exit -no_init -threads 2 verify/shift_reset_proof.tcl
 
 # withdrawn SRAM shape: text files by the kit script, the GDS by its structure names
 verify-withdrawn:
