@@ -666,7 +666,26 @@ So the two reset exceptions of ``shift`` cover 1,761 endpoints, and every one of
 a path inside one clock. These paths are bounded to one shift period instead of being checked
 against the clock, and their hold check is dropped, because the resets are held at 1 through a
 shift (Rime-ACQ integration notes, section Resets, test and scan). The project's rule asks for a
-proof or a testbench assertion for such a path, and there is neither yet (Verification, Open items).
+proof or a testbench assertion for such a path, and ``make verify-shift-resets``
+(verify/shift_reset_proof.tcl) is the proof for these two rows. It finds the endpoints of both
+exceptions in the same way as the table, and then shows from the netlist and the kit's Liberty
+functions that none of them can change what a shift does, with ``scan_en`` and ``test_mode`` at 1:
+
+* Each D pin belongs to a scan flop whose SE is driven from ``scan_en`` through buffers (an even
+  number of inverters would also pass). With SE at 1 the cell's next state does not depend on D.
+* Each ENA pin belongs to a clock gate whose SE is on ``scan_en`` in the same way. With SE at 1 the
+  gate's latch ignores ENA, so GCLK follows CLK.
+* Each RESETN pin clears the first or second stage of a reset synchronizer, a flop without a scan
+  input and so in no chain. The four flops of each synchronizer reach the rest of the design only
+  through one NOR2 gate, whose other input is ``test_mode``, so the gate's output does not depend
+  on them.
+
+Any other endpoint, a count that differs from the one found, or a line that cannot be parsed fails
+the proof. On the placed database with spare cells, from a build whose inputs are those of commit
+136bf13, it found 1,761 endpoints under each exception and proved all of them (1,684 D pins, 73 ENA
+pins and 4 RESETN pins). The 56 spare flops have SE tied low and none of them is among the
+endpoints. The proof was seen to fail when the SE of one chain flop under the exceptions was moved
+to a tie-low cell. So the two exceptions hide no path that acts during a shift.
 
 ``scan_en`` is a constant in both modes, so the SE pins of the 9,617 scan flops and of the 73 clock
 gates are timed in neither. The change of ``scan_en`` between shift and capture is therefore not
@@ -1151,8 +1170,9 @@ its line and branch coverage, and plants mutants in the RTL to see that the benc
 project's own checks (``make verify``) add the scan shift through all 17 chains, the four-state
 reset run, the floorplan and scan targets, utilization and SLVT share, the withdrawn shape in
 netlist, DEF and GDS, the bench's pass cycles against the model's, the timing abstract against flat
-timing, and the bench with checks on internal signals. The README gives the figures of the latest
-run.
+timing, and the bench with checks on internal signals. They also prove that the 1,761 endpoints
+under the reset exceptions of ``shift`` cannot act during a shift (Timing exceptions), which passed
+on the placed database with spare cells. The README gives the figures of the latest run.
 
 Mutants
 ~~~~~~~
@@ -1188,9 +1208,6 @@ Open items
   the ring about nine ring cycles late.
 * The checks on internal signals (preload stream, reset edges) run only on the RTL
   (``make verify-probes``), since the sign-off bench keeps to the ports for the gate-level runs.
-* The reset exceptions of ``shift`` cover 1,761 endpoints through paths inside one clock (Timing
-  exceptions). They hold only if the resets stay at 1 through a shift, and no proof or testbench
-  assertion checks that yet.
 
 
 RTL freeze
