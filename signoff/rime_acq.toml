@@ -136,7 +136,7 @@ name = "shift_reset_se_moved"
 build = "openroad -exit -no_init -threads 2 tests/faults/shift_reset_se_moved.tcl"
 command = "make verify-shift-resets DB=build/final/rime_acq.odb"
 says = "SE is held by a tie-low, not by scan_en"
-needs = ["build/final/rime_acq.odb"]
+needs = ["build/final/rime_acq.odb", "build/kit/macros.txt"]
 
 [[fault]]
 name = "withdrawn_netlist"
