@@ -380,7 +380,8 @@ Every ring-side register is 0 after a ring reset. Fields not listed read as 0 an
    * - 0
      - ID
      - read
-     - [15:0] 16'h4C32, [23:16] LANES, [31:24] 0 (0x00704C32 at 112 lanes)
+     - [15:0] 16'h4C32, [23:16] LANES, [31:24] REVISION, 0 in releases 1.0 and 1.1 (0x00704C32 at
+       112 lanes) and 1 in revision 1 (see Revision 1)
    * - 1
      - CONTROL
      - write
@@ -435,6 +436,10 @@ Every ring-side register is 0 after a ring reset. Fields not listed read as 0 an
    * - 5
      - PENDING
      - a command has been accepted by the ring side and its handshake with the core is not complete
+   * - 6
+     - DONE
+     - revision 1 only, 0 in releases 1.0 and 1.1: the last search ended with its last report (see
+       Revision 1)
    * - 15:8
      - TAG
      - tag of the last complete snapshot
@@ -656,3 +661,121 @@ which the nodes after it drop as short, and it starts no frame of its own on tha
 example, with ``ring_rst_n`` released so that ring edge 5 takes byte d0 of another node's frame,
 the node passes d0 to d3 on and ignores them, and the next frame after an idle cycle is taken
 normally.
+
+
+Revision 1
+----------
+
+Revision 1 adds DONE to STATUS, so that software can tell a search that ran to its last report
+from one that was aborted or cut by a core reset, and REVISION to ID, so that it can tell whether
+DONE exists. It is a metal-only change of release 1.1 (Rime-ACQ specification, Metal-only ECO:
+STATUS.DONE). Everything else in this document holds for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - register
+     - field
+     - releases 1.0 and 1.1
+     - revision 1
+   * - ID
+     - [31:24] REVISION
+     - 0 (0x00704C32 at 112 lanes)
+     - 1 (0x01704C32 at 112 lanes)
+   * - STATUS
+     - 6 DONE
+     - always 0
+     - as below
+
+DONE
+~~~~
+
+DONE is set at the edge at which BUSY falls at the end of a search that sent its last report,
+which is the edge that registers the rank 3 beat of the report of its last pass. It stays set
+until the core takes the next ACQUIRE, SEARCH or ABORT, or until a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - DONE at the edge of the event
+   * - the last beat of a search's last report is registered
+     - set, as BUSY falls
+   * - the core takes ACQUIRE or SEARCH and accepts it
+     - cleared, as BUSY rises
+   * - the core takes ABORT, busy or idle
+     - cleared
+   * - the core refuses ACQUIRE or SEARCH (ERR_NO_SNAPSHOT, ERR_SIZE)
+     - unchanged
+   * - a command refused at the ring side (ERR_PENDING, ERR_NOT_READY), CLEAR, a set-up write
+     - unchanged, the core never sees them
+   * - core reset
+     - cleared from the second edge after ``rst_n`` falls
+   * - ring reset alone
+     - unchanged in the core
+
+ABORT never sets DONE. This holds also for an ABORT taken at the very edge that registers the last
+beat: BUSY falls and the burst is complete, but DONE stays 0. A command that waits with PENDING at
+1 leaves DONE as it is until the core takes it.
+
+The core sends DONE in the same status transfer as BUSY and PHASE, so the three reach STATUS at
+the same ring edge, with the latency of a change of BUSY under Crossing latencies. A read
+therefore never shows BUSY = 1 with DONE = 1, and PHASE reads 0 whenever BUSY is 0. At the end of
+a search, a read whose command byte is taken before the edge of the last beat shows BUSY = 1 and
+DONE = 0, a read taken more than one ring_clk cycle after the latency shows BUSY = 0 and
+DONE = 1, and a read in between shows one pair or the other. From then on STATUS shows BUSY = 0
+with DONE = 0 only after a command has been taken, after a core reset, or while the ring side
+refills its copy after a ring reset (below).
+
+As an example, after an ACQUIRE of one pass on the first snapshot since the core reset, STATUS
+reads 0x00000158 in revision 1 and 0x00000118 in releases 1.0 and 1.1. An ABORT then makes it
+0x00000118 in both.
+
+.. list-table:: Latencies of DONE
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - from
+     - to
+     - latency
+   * - the edge of the last beat of a search
+     - BUSY = 0 and DONE = 1 in STATUS, from one status copy
+     - as for BUSY, at most about 187 ns
+   * - the core's take of ACQUIRE, SEARCH or ABORT
+     - DONE = 0 in STATUS
+     - as for BUSY, and always by the time PENDING falls
+   * - ``rst_n`` falls
+     - STATUS reads DONE = 0
+     - once the ring side sees ``core_ready`` low, when it clears its copy
+   * - ``ring_rst_n`` rises between ring edges 0 and 1
+     - DONE in STATUS again
+     - from the read whose command byte is taken at ring edge 10
+
+In releases 1.0 and 1.1 bit 6 reads 0, and BUSY, PHASE and the other fields have the same
+latencies as in revision 1.
+
+Resets in revision 1
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears DONE with the rest of the core's state. The ring side keeps its last status
+copy until it sees ``core_ready`` low, so a read in those few ring_clk cycles may still show
+DONE = 1. It then clears the copy, and until CORE_READY returns every field from the core reads 0.
+For example, a read whose command byte is taken at the first ring edge after a core reset of
+200 ns reads 0x00000000 when no command was pending, and once CORE_READY reads 1, STATUS reads
+0x00000008 (no snapshot, no DONE). Both revisions read the same.
+
+A ring reset alone leaves DONE in the core, as it leaves BUSY, but it clears the ring side's
+copy, so STATUS shows BUSY = 0 and DONE = 0 until the copy is refilled. When ``ring_rst_n`` rises
+between ring edges 0 and 1, a read whose ID byte is taken at ring edge 5, the first edge at which
+the node acts, takes its command byte at ring edge 6 and reads 0x00000008, CORE_READY alone. The
+first status copy after the release is loaded at ring edge 9, so a read whose command byte is
+taken at ring edge 9 still reads 0x00000008, and one taken at ring edge 10 or later shows DONE,
+BUSY, PHASE, SNAP_VALID and TAG again (after a search of one pass on the first snapshot,
+0x00000158). A synchronizer that goes metastable moves this one ring_clk cycle later. Releases
+1.0 and 1.1 read the same, with bit 6 at 0.
+
+The block testbench checks the values of this section in revision 1, most of them in its runs
+``done`` and ``done_resets``. An ABORT taken at the edge of the last beat and a metastable
+synchronizer are not simulated, and what is said of them follows from the RTL.
