@@ -898,3 +898,79 @@ rtl/ needs a reason from a report, a review or a failing test, and is recorded i
 One change has been made since, at commit e01b093, for row 14 of the design review: the reset
 synchronizers gained two plain flops each, so that a reset is asserted on a clock edge. The frozen
 RTL is now that commit's. The rebuild of the layout from it is runs/08_rebuild_to_route.rst.
+
+
+Metal-only ECO: STATUS.DONE
+---------------------------
+
+Revision 1 adds STATUS.DONE and ID.REVISION (Rime-ACQ interface, Revision 1) as a metal-only
+change of release 1.1. The frozen RTL, bench and model stay as they are, and the change is kept
+as patches in eco/ that ``make eco-src`` applies to a copy in build/eco/src, which
+signoff/rime_acq_done.toml and eco/design_done.json describe. The model computes no register
+values, so it has no patch.
+
+DONE needs no flop of its own. Bit 0 of ``stat_phase`` in ``rime_sequencer`` is 1 in capture,
+start delay and search, and of these only the search goes idle without an ABORT, after its last
+report. The sequencer keeps the bit there while idle, until an ABORT is taken or an accepted
+command leaves idle, so idle with phase code 1 means DONE. That code crosses in the existing
+status transfer of ``rime_cdc`` unchanged. ``rime_ring_node`` reads DONE as bit 0 of the phase
+with BUSY at 0, masks PHASE bit 0 with BUSY, and puts REVISION into the ID read value.
+``rime_cdc`` and ``rime_acq`` do not change.
+
+Expected cells
+~~~~~~~~~~~~~~
+
+We synthesized the patched RTL of commit 468cba5 with flow/synth.tcl at LANES = 112
+(``make eco-synth``) and compared it with the frozen RTL's synthesis (``make synth``) in
+eco/cone_cells.py (``make eco-cells``). The netlist goes from 48,033 to 48,070 cells with the same 9,625 flops, and
+the input cones of ``stat_phase``, ``stat_busy`` and the ring node's ``frame_data`` hold 382
+cells before and 376 after. These differences measure ABC rather than the change, because ABC maps
+the flat design anew and only 15,814 of the 37,320 logic cells of the patched netlist are built as
+in the frozen one. The ECO therefore edits the netlist of release 1.1 instead of taking the new
+one, and we count the gates it needs on that netlist. Each signal below already exists there as a
+net, as read from the input cones of ``stat_phase[0]`` and of bits 1, 6 and 24 of ``frame_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - unit
+     - function
+     - gate
+   * - sequencer
+     - ABORT taken, from the QN of both ``cmd_code`` flops and the existing inverted take
+     - NOR3
+   * - sequencer
+     - phase bit 0 kept: QN of ``stat_phase[0]``, the D of ``stat_busy``, ABORT taken
+     - NOR3
+   * - sequencer
+     - new D of ``stat_phase[0]``, the old D or the kept bit
+     - OR2
+   * - ring node
+     - PHASE bit 0 masked with BUSY, in place of the copy's QN at the read mux
+     - OR2
+   * - ring node
+     - BUSY of the copy, from its QN
+     - INV
+   * - ring node
+     - DONE term of STATUS, from the STATUS select (active low), phase QN and BUSY
+     - OR3
+   * - ring node
+     - DONE term into the read value of bit 6
+     - AND2
+   * - ring node
+     - REVISION, the ID select (active low) into the read value of bit 24
+     - AND2
+
+That is eight gates (two NOR3, two OR2, one OR3, one INV and two AND2) and no flop, or seven where
+an OA31 takes the OR3 and AND2. They touch 20 nets of the synthesized netlist of release 1.1: the
+eight new outputs, six existing nets in the sequencer and six in the ring node. The bound on
+rerouted nets adds up the worst case. The eight gates have 26 pins, so at most 26 nets carry
+their connections. If each gate is a spare cell with its inputs tied off, connecting its 18
+input pins releases at most 18 tie-off nets. Run 20's ECO changed the wires of 4
+nets that it was not asked to route, and we allow as many here. The ``nets_rerouted`` goal of
+signoff/rime_acq_done.toml is therefore at most 26 + 18 + 4 = 48.
+
+The gates must be cells that the layout of release 1.1 already holds, because ``[frozen]`` keeps
+its base layers and the goals allow no added or moved cell. The flow of release 1.1 places no
+spare cells, so the run of the ECO still needs a source of these eight gates.
