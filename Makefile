@@ -128,7 +128,7 @@ bench:
 early: $(BUILD)/spares/rime_acq.odb
 	$(SIGNOFF) run signoff/rime_acq.toml --early $< --out $(SIGNOFF_OUT)/early
 
-test: model-test vectors bench verify-probes spares check early
+test: model-test vectors bench verify-probes eco-function spares check early
 
 ci: test
 
