@@ -82,6 +82,9 @@ if {[info exists ::env(MODE)]} {
             }
             $bpin setPlacementStatus FIRM
         }
+        foreach clock {clk ring_clk} {
+            [$block findBTerm $clock] setSigType CLOCK
+        }
         write_abstract_lef -bloat_occupied_layers $work_dir/rime_acq_abstract.lef
 
         # The abstract covers every drawn layer. Only M1 to M7 stay obstructed, and the top
