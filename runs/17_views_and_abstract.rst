@@ -31,7 +31,7 @@ fail it::
     SS: 128 ports compared, 200 slacks out of tolerance; no budget, not compared: clk ring_clk ring_rst_n rst_n scan_en test_mode
     FAIL SS rpt_bin[0] clock-to-output: model 365.9 ps, flat 376.7 ps, -10.8 ps, more than 10 ps
     FAIL SS rpt_bin[0] output hold: model 120.4 ps, flat 107.9 ps, +12.5 ps, more than 10 ps
-    ABSTRACT FAIL: 200 problems, see /var/cache/rime_helper/abstract_fault
+    ABSTRACT FAIL: 200 problems, see build/verify/abstract
 
 It also failed on the SS view copied in as the FF one (241 slacks out, up to -232 ps), on a
 missing netlist and on an altered SDC line. Both the driving-cell fault and the copied view are

@@ -133,7 +133,7 @@ needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime
 
 [[fault]]
 name = "withdrawn_gds"
-build = "/opt/eda/bin/python3 tests/faults/withdrawn_gds.py"
+build = "${PYTHON_EXE:-python3} tests/faults/withdrawn_gds.py"
 command = "make verify-withdrawn NETLIST=build/final/rime_acq.v DEF=build/final/rime_acq.def GDS=build/final/rime_acq.gds"
 says = "withdrawn_gds: FAIL"
 needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime_acq.gds"]
