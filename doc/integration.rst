@@ -470,29 +470,67 @@ Timing abstract
 ---------------
 
 ``make views`` writes the abstract LEF, the netlist, a SPEF for each corner, the SDC of each mode
-at each corner with the budgets resolved to numbers, and two Liberty views at each of SS, TT and
-FF. The LEF and the Liberty views are also kept in the repository's views/. The
-late view serves setup (``rime_acq_SS.lib``, ``rime_acq_TT.lib`` and ``rime_acq_FF.lib``) and the
-early view hold (``rime_acq_SS_early.lib`` and so on). They are written from the final database,
-with its extracted parasitics, in run 20.
+at each corner with the budgets resolved to numbers, and a late and an early Liberty view of each
+mode at each of SS, TT and FF. They are written from the final database with its extracted
+parasitics. The LEF and the Liberty views are also kept in the repository's views/.
 
-The chip times setup with the late view and hold with the early view of the same corner. The
-block's derates (5% on cells and nets, 10% on the SRAMs) are inside both, so the chip must not
+Each Liberty view serves one mode of the chip, and is used with the block's SDC of the same mode
+and corner:
+
+.. list-table:: Liberty views
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - view
+     - mode
+     - used for
+   * - ``rime_acq_SS.lib``, ``rime_acq_TT.lib``, ``rime_acq_FF.lib``
+     - ``func``
+     - setup and clock-to-output, with ``rime_acq_func_SS.sdc`` and so on
+   * - ``rime_acq_SS_early.lib``, ``rime_acq_TT_early.lib``, ``rime_acq_FF_early.lib``
+     - ``func``
+     - hold and output hold
+   * - ``rime_acq_shift_SS.lib``, ``rime_acq_shift_TT.lib``, ``rime_acq_shift_FF.lib``
+     - ``shift``
+     - setup and clock-to-output of the scan ports at 100 MHz, with ``rime_acq_shift_SS.sdc`` and so on
+   * - ``rime_acq_shift_SS_early.lib``, ``rime_acq_shift_TT_early.lib``, ``rime_acq_shift_FF_early.lib``
+     - ``shift``
+     - hold and output hold in ``shift``
+
+The cell is ``rime_acq`` in every view, and the library names differ (``rime_acq_SS``,
+``rime_acq_shift_SS``), so a chip that times both modes at once loads the views of each mode into
+a scenario of its own. For example, setup at SS in ``shift`` reads ``rime_acq_shift_SS.lib`` as
+the late view, ``rime_acq_shift_SS_early.lib`` as the early one and ``rime_acq_shift_SS.sdc`` as
+the block's constraints. A capture cycle (``scan_en`` at 0, ``test_mode`` at 1) has no view, as it
+has no timing in the block's sign-off either.
+
+The chip times setup with the late view and hold with the early view of the same corner and mode.
+The block's derates (5% on cells and nets, 10% on the SRAMs) are inside both, so the chip must not
 derate the ``rime_acq`` cell again. The arcs start at the block's clock pins and include its
 insertion delay, and they were written without the SDC's driving cell and output load, so the
 chip's timer counts its own clock driver and loads once.
 
-The abstract check times each view around the port budgets at SS and FF and compares every port's
-setup, hold, clock-to-output and output-hold slack with flat timing of the final netlist and SPEF.
-The tolerance is 10 ps, because the chip drives the clock into the view's lumped pin capacitance
-where flat timing drives the block's RC clock net. The check passed on the views of run 20,
-with largest differences of +7.6 ps (clock-to-output) at SS and +3.3 ps at FF.
+The ``shift`` views are written with ``scan_en`` free rather than held at 1. With a constant 1 on
+its SE pin, OpenSTA disables the clock arc of the clock-gate cell, so the flops behind every clock
+gate, and with them most scan chains, would have no clock and their ports no arcs. The views
+therefore also have setup and hold arcs on ``scan_en``, which the chip's case analysis on that pin
+(as in the block's ``shift`` SDC) switches off again.
+
+The abstract check times each view around the port budgets of its mode at SS and FF and compares
+every port's setup, hold, clock-to-output and output-hold slack with flat timing of the final
+netlist and SPEF, with ``scan_en`` free in ``shift`` on both sides. The tolerance is 10 ps, because
+the chip drives the clock into the view's lumped pin capacitance where flat timing drives the
+block's RC clock net. A port with a budget that no path reaches fails the check. The check passed
+on the ``func`` views of run 20, with largest differences of +7.6 ps (clock-to-output) at SS and
++3.3 ps at FF. The ``shift`` views are not yet in views/ and will be committed with the next views
+of the final layout.
 
 The views hold only what the ports see. They leave out every path inside the block (register to
 register, the SRAM paths, the crossings between the clocks and the reset synchronizers), which the
-block's own sign-off covers. They are ``func`` views, with ``scan_en`` and ``test_mode`` at 0, so
-``shift`` is timed at the top from the block's ``shift`` SDC or flat. The clock latencies in the
-views carry no derates, and the check compares neither TT nor the reset ports, which have no budget.
+block's own sign-off covers. The clock latencies in the views carry no derates. The reset ports
+are bounded by ``set_max_delay`` without clock latency in both modes, but their arcs in the views
+include the clock's insertion delay, so the views read those paths optimistic by about that delay.
+The check therefore compares neither the reset ports nor TT.
 
 
 Routing over the block
@@ -560,5 +598,8 @@ The weaknesses that concern the chip are these.
   setup at SS.
 * On the views of run 20 the abstract check read clock-to-output at SS up to 7.6 ps optimistic, so
   the chip should keep about 8 ps of margin there.
+* The Liberty views read the paths from ``rst_n`` and ``ring_rst_n`` optimistic by the insertion
+  delay of their clock (see Timing abstract), so the chip should time those two ports flat or keep
+  that much margin on their ``set_max_delay``.
 * A reset reaches the logic on the second clock edge after the port falls, so a sample or ring byte
   in those two edges is still taken.

@@ -10,9 +10,10 @@ SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
 VIEWS_CORNERS := SS TT FF
 VIEWS_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rime_acq_$(mode)_$(corner).sdc))
+VIEWS_SHIFT_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rime_acq_shift_$(corner).lib)
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,rime_acq.gds rime_acq.lef rime_acq.v) \
 	$(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_DIR)/rime_acq_$(corner),.lib _early.lib .spef)) \
-	$(VIEWS_SDCS)
+	$(VIEWS_SHIFT_LIBS) $(VIEWS_SHIFT_LIBS:.lib=_early.lib) $(VIEWS_SDCS)
 
 RUN ?=
 COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
@@ -30,25 +31,34 @@ $(VIEWS_DIR)/inputs.sha: $(VIEWS_SOURCES) FORCE
 $(VIEWS_DIR)/rime_acq.gds: $(VIEWS_DIR)/inputs.sha
 	cp $(VIEWS_GDS) $@
 
-# Liberty models and SPEF of a corner; the slow session also writes the LEF and the netlist
+# func Liberty models and SPEF of a corner; the slow session also writes the LEF and the netlist
 $(VIEWS_DIR)/rime_acq_%.lib $(VIEWS_DIR)/rime_acq_%_early.lib $(VIEWS_DIR)/rime_acq_%.spef: $(VIEWS_DIR)/inputs.sha
-	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	CORNER=$* MODE=func VIEW=liberty SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 		$(VIEWS_RUN) -log $(VIEWS_DIR)/work/model_$*.log flow/views.tcl
+
+# shift Liberty models on the same SPEF. The rules name their files, since the func pattern
+# above would match them too.
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/rime_acq_shift_%.lib: $(VIEWS_DIR)/rime_acq_%.spef \
+		| $(VIEWS_DIR)/work/rime_acq_shift_%.sdc
+	CORNER=$* MODE=shift VIEW=liberty SDC=$(SDC_SHIFT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+		$(VIEWS_RUN) -log $(VIEWS_DIR)/work/model_shift_$*.log flow/views.tcl
+
+$(VIEWS_SHIFT_LIBS:.lib=_early.lib): $(VIEWS_DIR)/rime_acq_shift_%_early.lib: $(VIEWS_DIR)/rime_acq_shift_%.lib ;
 
 $(VIEWS_DIR)/rime_acq.lef $(VIEWS_DIR)/rime_acq.v: $(VIEWS_DIR)/rime_acq_SS.lib ;
 
 # each mode's constraints with the budgets resolved at a corner
 $(VIEWS_DIR)/work/rime_acq_func_%.sdc: $(VIEWS_DIR)/rime_acq_%.spef
-	CORNER=$* MODE=func SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	CORNER=$* MODE=func VIEW=sdc SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 		$(VIEWS_RUN) -log $(VIEWS_DIR)/work/func_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/work/rime_acq_shift_%.sdc: $(VIEWS_DIR)/rime_acq_%.spef | $(VIEWS_DIR)/work/rime_acq_func_%.sdc
-	CORNER=$* MODE=shift SDC=$(SDC_SHIFT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	CORNER=$* MODE=shift VIEW=sdc SDC=$(SDC_SHIFT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 		$(VIEWS_RUN) -log $(VIEWS_DIR)/work/shift_$*.log flow/views.tcl
 
 # One session at a time, so that a parallel make stays within the threads given
-$(VIEWS_DIR)/rime_acq_TT.lib: | $(VIEWS_DIR)/work/rime_acq_shift_SS.sdc
-$(VIEWS_DIR)/rime_acq_FF.lib: | $(VIEWS_DIR)/work/rime_acq_shift_TT.sdc
+$(VIEWS_DIR)/rime_acq_TT.lib: | $(VIEWS_DIR)/rime_acq_shift_SS.lib
+$(VIEWS_DIR)/rime_acq_FF.lib: | $(VIEWS_DIR)/rime_acq_shift_TT.lib
 
 # kept, so that a rerun does not time the modes again
 .SECONDARY: $(subst $(VIEWS_DIR)/,$(VIEWS_DIR)/work/,$(VIEWS_SDCS))

@@ -1,5 +1,6 @@
-# Hand-off views of the final database at one corner; each mode's SDC in a session of its own
+# Hand-off views of the final database at one corner, a session for each mode and kind of view
 set process $::env(CORNER)
+set mode $::env(MODE)
 set corner [dict get {SS slow TT typical FF fast} $process]
 set corners [list $corner]
 source flow/corners.tcl
@@ -15,8 +16,7 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 
-if {[info exists ::env(MODE)]} {
-    set mode $::env(MODE)
+if {$::env(VIEW) eq "sdc"} {
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -67,8 +67,11 @@ if {[info exists ::env(MODE)]} {
     puts "views: $count port delays of the $mode mode resolved at $process"
 
 } else {
+    set work_dir $work_dir/$mode
+    file mkdir $work_dir
+
     # abstract and netlist, once
-    if {$process eq "SS"} {
+    if {$process eq "SS" && $mode eq "func"} {
         # The M8 straps become supply pins beside the M9 ones, so that the top can join the grid
         # on either layer.
         foreach bterm [$block getBTerms] {
@@ -141,22 +144,35 @@ if {[info exists ::env(MODE)]} {
     }
 
     # parasitics; the database is not written after extraction
-    read_extracted $spef $corners
+    if {$mode eq "func"} {
+        read_extracted $spef $corners
+    } else {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
 
     # constraints of the model
     # write_timing_model counts the clock port's driving cell into every arc, which made hold at the
     # top look 20 ps better than it is, and it adds set_load to every load of its output tables. Both
     # go, and the port budgets with them, since the model counts from the clock pin.
-    set stream [open $::env(SDC_FUNC)]
+    set stream [open $::env(SDC)]
     set constraints [read $stream]
     close $stream
     regsub -all -line {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay)\s.*$} $constraints {} constraints
     set model_sdc $work_dir/rime_acq_model_$process.sdc
     set stream [open $model_sdc w]
-    puts $stream "# Written by flow/views.tcl from [file tail $::env(SDC_FUNC)], without drivers, loads and port delays"
+    puts $stream "# Written by flow/views.tcl from [file tail $::env(SDC)], without drivers, loads and port delays"
     puts -nonewline $stream $constraints
     close $stream
     read_sdc $model_sdc
+
+    # With SE held at 1, OpenSTA disables the clock arc of every clock gate, which leaves most scan
+    # chains without a clock in shift. scan_en is left free here, so that the model has the arcs of
+    # every chain, and the abstract check times flat shift the same way.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
 
     write_timing_model -library_name rime_acq_$process $work_dir/rime_acq_${process}_nominal.lib
     set stream [open $work_dir/rime_acq_${process}_nominal.lib]
@@ -299,15 +315,17 @@ if {[info exists ::env(MODE)]} {
     set die [$block getDieArea]
     set microns [$block getDbUnitsPerMicron]
     set area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
-    foreach {view name} [list late rime_acq_$process early rime_acq_${process}_early] {
+    set prefix [expr {$mode eq "func" ? "rime_acq" : "rime_acq_$mode"}]
+    foreach {view name} [list late ${prefix}_$process early ${prefix}_${process}_early] {
         set liberty [join [shifted $nominal $shifts $clocks $view] "\n"]
         if {![regsub {^library \(rime_acq_\w+\)} $liberty "library ($name)" liberty]} {
             error "views: no library name in the timing model"
         }
         set note [dict get [list \
-            late "late view for setup, with rime_acq_${process}_early.lib for hold" \
+            late "late view for setup, with ${prefix}_${process}_early.lib for hold" \
             early "early view for hold"] $view]
-        set note "rime_acq at $process with the block's derates, $note; written by flow/views.tcl"
+        set about [expr {$mode eq "func" ? "rime_acq" : "rime_acq in $mode mode"}]
+        set note "$about at $process with the block's derates, $note; written by flow/views.tcl"
         if {![regsub {\n(\s*)comment\s*:\s*"";} $liberty "\n\\1comment : \"$note\";" liberty]} {
             error "views: no comment in the timing model"
         }

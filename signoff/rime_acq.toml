@@ -159,6 +159,13 @@ says = "ABSTRACT FAIL"
 needs = ["build/views/rime_acq.v", "build/views/rime_acq_SS.spef", "build/views/rime_acq_FF.spef"]
 
 [[fault]]
+name = "shift_view_of_another_corner"
+build = "cp build/views/rime_acq_shift_SS_early.lib build/views/rime_acq_shift_FF_early.lib"
+command = "make verify-abstract"
+says = "FAIL shift FF"
+needs = ["build/views/rime_acq.v", "build/views/rime_acq_SS.spef", "build/views/rime_acq_FF.spef"]
+
+[[fault]]
 name = "views_driving_cell"
 patch = "tests/faults/views_driving_cell.patch"
 build = "make views"
@@ -166,7 +173,8 @@ command = "make verify-abstract"
 says = "ABSTRACT FAIL"
 release = true
 
-# hand-off views, held to the ones that each whole run builds
+# hand-off views, held to the ones that each whole run builds; the Liberty views are those of func
+# (rime_acq_SS.lib) and of shift (rime_acq_shift_SS.lib) at every corner
 [[rebuilt]]
 committed = "views/rime_acq.lef"
 built = "build/views/rime_acq.lef"

@@ -7,5 +7,5 @@ ABSTRACT_TIMEOUT ?= 600
 .PHONY: verify-abstract
 
 verify-abstract:
-	$(PYTHON) verify/abstract_check.py --views $(VIEWS_DIR) --sdc $(SDC_FUNC) --corners SS FF \
-		--out $(ABSTRACT_OUT) --sta $(STA) --timeout $(ABSTRACT_TIMEOUT)
+	$(PYTHON) verify/abstract_check.py --views $(VIEWS_DIR) --mode func $(SDC_FUNC) --mode shift $(SDC_SHIFT) \
+		--corners SS FF --out $(ABSTRACT_OUT) --sta $(STA) --timeout $(ABSTRACT_TIMEOUT)

@@ -17,8 +17,8 @@ if {$::env(TARGET) eq "flat"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
 } else {
-    read_liberty -corner $corner -max $views_dir/rime_acq_$process.lib
-    read_liberty -corner $corner -min $views_dir/rime_acq_${process}_early.lib
+    read_liberty -corner $corner -max $::env(LATE_LIBERTY)
+    read_liberty -corner $corner -min $::env(EARLY_LIBERTY)
     read_verilog $::env(WRAPPER)
     link_design rime_acq_wrapper
     set ports [llength [get_ports *]]
@@ -27,6 +27,11 @@ if {$::env(TARGET) eq "flat"} {
         error "abstract_check: the model has $pins of the wrapper's $ports ports"
     }
     read_sdc $::env(SDC)
+}
+
+# ports that the views leave free of case analysis
+foreach port $::env(FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
 }
 
 # worst slack from each input and to each output, late and early

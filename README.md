@@ -63,7 +63,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make views` | the hand-off views of the final database in build/views/ |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run` in `func` and `shift`, and the project's own checks (`make verify`) |
 | `make release RUN=N` | the views, the sign-off report of run N and a SHA-256 list in build/release/ |
-| `make verify-abstract` | times the Liberty views around the port budgets and compares them with flat timing |
+| `make verify-abstract` | times the `func` and `shift` Liberty views around the port budgets and compares them with flat timing |
 | `make integration-figures` | prints the layout, clock and scan figures of doc/integration.rst from a final database |
 | `make verify-probes` | the bench with checks on internal signals, on the RTL |
 | `python3 model/rime_model.py --lanes 112` | prints the model's pass cycle count and report latency |
@@ -80,20 +80,25 @@ each run that decided something.
 
 ## Views
 
-`make views` writes, from the final database, one OpenROAD session a corner:
+`make views` writes, from the final database, in OpenROAD sessions of one corner and one mode each:
 
 | file | what it is |
 |---|---|
 | `rime_acq.gds` | the layout |
 | `rime_acq.lef` | abstract: pins, obstructions on M1 to M7, the M8 and M9 supply pins |
-| `rime_acq_SS.lib`, `_TT.lib`, `_FF.lib` | Liberty timing abstract for setup (late), written from the functional SDC without `set_driving_cell` |
+| `rime_acq_SS.lib`, `_TT.lib`, `_FF.lib` | Liberty timing abstract of `func` for setup (late), written from the functional SDC without `set_driving_cell` |
 | `rime_acq_SS_early.lib`, `_TT_early.lib`, `_FF_early.lib` | the same for hold (early) |
+| `rime_acq_shift_SS.lib`, `_TT.lib`, `_FF.lib` | Liberty timing abstract of `shift` for setup, written from the shift SDC in the same way, with `scan_en` free |
+| `rime_acq_shift_SS_early.lib`, `_TT_early.lib`, `_FF_early.lib` | the same for hold |
 | `rime_acq.v` | final netlist without physical-only cells |
 | `rime_acq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics of each corner |
 | `rime_acq_func_*.sdc`, `rime_acq_shift_*.sdc` | each mode's constraints at each corner, with every port reference resolved, headed by the run and commit they came from |
 
-The LEF and the six Liberty files are committed in views/ and the whole sign-off run holds them to
-the ones it builds (`[[rebuilt]]`). The block's derates are inside the Liberty views, so the chip
+The LEF and the Liberty files are committed in views/ and the whole sign-off run holds them to the
+ones it builds (`[[rebuilt]]`). views/ still holds the views of run 20's layout, which lack the
+`shift` views and give the clock pins as `USE SIGNAL`, so `rebuilt` fails until they are written
+again from the final layout. The chip times each mode with that mode's views and SDC (Rime-ACQ
+integration notes, Timing abstract). The block's derates are inside the Liberty views, so the chip
 must not derate the cell again. `make release RUN=N` adds the sign-off report of run N (report.json
 and its verdict lines) and a SHA-256 list of every file.
 
@@ -179,8 +184,10 @@ The survivors change nothing that a port can show:
   are the sign-off command's.
 - The timing abstract reads clock-to-output at SS a few ps optimistic against flat timing (up to
   7.6 ps on the views of run 20), within the abstract check's 10 ps tolerance
-  (runs/17_views_and_abstract.rst, runs/20_signoff_incremental_eco.rst). The views cover `func`
-  only.
+  (runs/17_views_and_abstract.rst, runs/20_signoff_incremental_eco.rst). The `shift` views are
+  written with `scan_en` free, because OpenSTA stops the clock at every clock gate whose SE pin is
+  held at 1, and the views read the reset paths optimistic by the clock's insertion delay, which
+  the SDC's `set_max_delay` on them leaves out.
 - The empty-slot report encoding can never reach the ports, since every allowed pass sorts at
   least 12 lanes; only the model's tests cover it.
 - A change of BUSY one or two cycles early cannot be seen from the ports, because STATUS reaches
