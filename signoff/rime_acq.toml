@@ -147,7 +147,7 @@ needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime
 
 [[fault]]
 name = "withdrawn_gds"
-build = "/opt/eda/bin/python3 tests/faults/withdrawn_gds.py"
+build = "${PYTHON_EXE:-python3} tests/faults/withdrawn_gds.py"
 command = "make verify-withdrawn NETLIST=build/final/rime_acq.v DEF=build/final/rime_acq.def GDS=build/final/rime_acq.gds"
 says = "withdrawn_gds: FAIL"
 needs = ["build/final/rime_acq.v", "build/final/rime_acq.def", "build/final/rime_acq.gds"]
@@ -173,6 +173,13 @@ says = "ABSTRACT FAIL"
 needs = ["build/views/rime_acq.v", "build/views/rime_acq_SS.spef", "build/views/rime_acq_FF.spef"]
 
 [[fault]]
+name = "shift_view_of_another_corner"
+build = "cp build/views/rime_acq_shift_SS_early.lib build/views/rime_acq_shift_FF_early.lib"
+command = "make verify-abstract"
+says = "FAIL shift FF"
+needs = ["build/views/rime_acq.v", "build/views/rime_acq_SS.spef", "build/views/rime_acq_FF.spef"]
+
+[[fault]]
 name = "views_driving_cell"
 patch = "tests/faults/views_driving_cell.patch"
 build = "make views"
@@ -180,7 +187,8 @@ command = "make verify-abstract"
 says = "ABSTRACT FAIL"
 release = true
 
-# hand-off views, held to the ones that each whole run builds
+# hand-off views, held to the ones that each whole run builds; the Liberty views are those of func
+# (rime_acq_SS.lib) and of shift (rime_acq_shift_SS.lib) at every corner
 [[rebuilt]]
 committed = "views/rime_acq.lef"
 built = "build/views/rime_acq.lef"
