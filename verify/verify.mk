@@ -15,7 +15,7 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 
 .PHONY: verify verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes \
-	verify-shift-resets
+	verify-shift-resets clock-spacing
 
 # The inputs are checked as given and never rebuilt from here
 verify: verify-scan verify-xcheck verify-floorplan verify-cells verify-withdrawn verify-cycles verify-probes verify-abstract \
@@ -60,6 +60,15 @@ verify-shift-resets:
 verify-withdrawn:
 	$(KIT_CHECK) $(NETLIST) $(DEF)
 	$(PYTHON_EXE) verify/withdrawn_gds.py $(GDS)
+
+# wires of the nets that the ECO routed again against the clock-tree rules of the wires it kept
+ECO_NETS ?= $(BUILD)/final/eco_route.txt
+clock-spacing: DEF = $(BUILD)/final/rime_acq.def
+clock-spacing:
+	$(PYTHON) flow/clock_spacing.py --def $(DEF) --eco-nets $(ECO_NETS) \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS)
 
 # bench pass cycles against the model's
 verify-cycles:
