@@ -12,7 +12,7 @@ MACRO rime_acq
   SIZE 255.42 BY 127.71 ;
   PIN clk
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M5 ;
         RECT  225.216 127.626 225.24 127.71 ;
@@ -20,7 +20,7 @@ MACRO rime_acq
   END clk
   PIN ring_clk
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M5 ;
         RECT  197.856 127.626 197.88 127.71 ;
