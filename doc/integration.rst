@@ -605,13 +605,202 @@ macros. None of them reaches the die edge, so the chip needs no keep-out beyond 
 reach the pins, which it approaches on M4 or M5 from outside.
 
 
+Spare cells
+-----------
+
+The layout carries 27 clusters of spare cells for metal-only fixes (specification, section Spare
+cells). They serve no function until a fix uses them. Each cluster holds two NAND2x1, two NOR2x1,
+one each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1, XNOR2x1 and AO22x1 (the mux), two INVx2,
+two BUFx2, one TIEHIx1 and one TIELOx1, and two SDFHx1 flops for ``clk`` or three for
+``ring_clk``. Every input is tied to the cluster's tie-off ``spare_cNN_tie`` (net
+``spare_cNN_low``), and every output is open. The gates are marked do-not-touch; the flops are
+not, and their clock pins are tied, so they are in no clock tree and no scan chain.
+
+A fix joins a spare flop to the nearest leaf net of its domain's clock tree and leaves its scan-in
+and scan-enable tied, so the flop stays out of the chains. The cells of a cluster lie within 6.3 µm
+of each other, around the centres below, from ``make integration-figures`` on the final database
+of run 22. The grid clusters sit on a 30 µm pitch over the standard-cell area, the control
+clusters beside the core's control registers, and the ring clusters beside the ring node.
+
+.. list-table:: Spare clusters of run 22 (centre of the cells, µm)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - cluster
+     - x
+     - y
+     - flop domain
+     - spares
+     - beside
+   * - ``spare_c00``
+     - 48.7
+     - 47.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c01``
+     - 48.7
+     - 77.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c02``
+     - 78.6
+     - 47.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c03``
+     - 78.6
+     - 77.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c04``
+     - 108.8
+     - 47.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c05``
+     - 108.8
+     - 77.3
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c06``
+     - 138.7
+     - 17.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c07``
+     - 138.6
+     - 47.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c08``
+     - 138.9
+     - 77.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c09``
+     - 168.7
+     - 17.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c10``
+     - 168.7
+     - 47.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c11``
+     - 168.8
+     - 77.2
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c12``
+     - 168.8
+     - 107.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c13``
+     - 198.7
+     - 17.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c14``
+     - 198.8
+     - 47.0
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c15``
+     - 198.8
+     - 77.4
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c16``
+     - 198.8
+     - 107.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c17``
+     - 228.5
+     - 17.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c18``
+     - 228.7
+     - 46.9
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c19``
+     - 229.1
+     - 77.4
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c20``
+     - 228.8
+     - 107.1
+     - ``clk``
+     - 19
+     - grid
+   * - ``spare_c21``
+     - 176.2
+     - 99.5
+     - ``clk``
+     - 19
+     - control
+   * - ``spare_c22``
+     - 176.2
+     - 114.7
+     - ``ring_clk``
+     - 20
+     - ring node
+   * - ``spare_c23``
+     - 191.3
+     - 114.7
+     - ``ring_clk``
+     - 20
+     - ring node
+   * - ``spare_c24``
+     - 206.3
+     - 114.8
+     - ``clk``
+     - 19
+     - control
+   * - ``spare_c25``
+     - 221.2
+     - 69.7
+     - ``clk``
+     - 19
+     - control
+   * - ``spare_c26``
+     - 221.3
+     - 84.7
+     - ``clk``
+     - 19
+     - control
+
 Open items
 ----------
 
 The ECO on the routed database routes again only the nets of the cells that it changed and keeps
-every other wire, so a later metal or functional ECO moves few wires. In run 20 it routed 166 nets
-again in 41 minutes at 7 threads, and the router changed the wires of 4 nets that it had not been
-asked to route. The clock and routing figures above must be printed again after any ECO.
+every other wire, so a later metal or functional ECO moves few wires. In run 22 it routed 168 nets
+again in 40 minutes at 7 threads, and every other net kept its wires. The clock and routing figures above must be printed again after any ECO.
 
 These items are open. Those that concern verification alone, such as the repeatability of the
 sign-off command's ``rtl`` check and the reset exceptions of ``shift``, are listed in the Rime-ACQ
@@ -622,10 +811,14 @@ specification (section Verification, Open items).
   them (run 19, Probes of the ECO's incremental route). The rules go back on before the database is
   written, so the kept clock wires stay as the routing stage drew them. While the rules are off,
   though, a new wire may be drawn next to a kept clock wire at the default spacing rather than the
-  rule's. The sign-off ``routing`` check holds such nets to the LEF's spacing only, so it would not
-  see that.
+  rule's. The sign-off ``routing`` check holds such nets to the LEF's spacing only, so it does not
+  see that. ``make clock-spacing`` finds 2 such places in run 22's layout, both on M4, 24 nm from
+  a clock net's via and from a tapered end against the rule's 48 nm, about 0.5 and 0.9 µm from a
+  pin (run 21). The whole-block route of the same run has none. A change that lets the ECO hold
+  the rule's spacing is written but has not run.
 * The ECO route's retry on DRT-1231 (routing the nets of that pin's cell again) and its fall-back to
-  a whole-block route have not run, since run 20's route completed at the first attempt.
+  a whole-block route have not run, since the routes of runs 20 and 22 completed at the first
+  attempt.
 * The SRAM timing views are typical-only, and the block carries them at every corner with a 10%
   derate, so every figure resting on them is an estimate. These are the SRAM rows of the insertion
   tables and the block's margins at SRAM pins.

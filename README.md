@@ -11,7 +11,7 @@ memory release (the 256x128 shape is not used).
 
 ## Targets and results
 
-The figures are from run 20, the whole sign-off run that built commit 8d63fb8's layout from an
+The figures are from run 20 (the layout without spare cells), the whole sign-off run that built commit 8d63fb8's layout from an
 empty build folder (runs/20_signoff_incremental_eco.rst, runs/signoff.csv). Its stages up to
 detailed routing repeated those of runs 12 and 18 byte for byte, and the ECO then routed only the
 nets that it changed.
@@ -75,20 +75,23 @@ views. runs/ has the table of runs and a record of each run that decided somethi
 
 ## Status
 
-The design is signed off in `func` and `shift` at SS, TT and FF. Run 20 ran `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder, its ECO routing only the nets that it changed,
-and ended in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna, levels, record`
-(`record` writes the figures with `--record` and compares none). The project's own checks
-(`make verify`) passed on the same database, and signoff/pending is empty. The RTL is frozen at
-commit e01b093, and a later change to rtl/ needs a reason from a report, a review or a failing
+The layout now carries 27 clusters of spare cells for metal-only fixes (doc/specification.rst,
+Spare cells). They serve no function until a fix uses them, and every cell count, utilization and
+SLVT figure leaves them out. Run 22 built this layout from an empty build folder (stages to GDS
+and the views, runs/22_spares_closure.rst), and its sign-off run with `--record` had not ended when
+this was written. The figures of the targets table are still those of run 20, the layout
+without spares, which ended in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna,
+levels, record` (`record` writes the figures with `--record` and compares none). The RTL is frozen
+at commit e01b093, and a later change to rtl/ needs a reason from a report, a review or a failing
 test.
 
 Release 1.0 (run 18, tag v1.0) rebuilt the earlier layout of runs 13 and 14, whose ECO routed the
-whole block again, and passed the whole sign-off run with `--release`. The layout of run 20 has not
-been released, and its release needs `make signoff
-SIGNOFF_FLAGS=--release` and `make release` on this commit. The open items and known weaknesses
-are listed in the integration notes (section Open items), and those of verification, with the
-mutants that the bench does not catch, in the specification (section Verification).
+whole block again, and passed the whole sign-off run with `--release`. Neither run 20's nor run
+22's layout has been released. Revision 1 (STATUS.DONE and ID.REVISION), to be made as a
+metal-only ECO on the spare cells, stands as a patch in eco/ with its own bench and sign-off
+configuration (signoff/rime_acq_done.toml). The open items and known weaknesses are listed in the
+integration notes (section Open items), and those of verification, with the mutants that the
+bench does not catch, in the specification (section Verification).
 
 ## Release 1.0
 
