@@ -324,6 +324,28 @@ def wanted_data(expression, pins, values, new_next, full, register):
     return wanted_one & ~wanted_zero & full, wanted_zero & ~wanted_one & full
 
 
+def reuse_nets(mapped, inputs, tables, existing, full):
+    """Drop the gates whose output the database already has as a net (an inverter of a
+    register's QN where the register also drives an inverter, say), and the gates left unread."""
+    inputs = dict(inputs)
+    values = dict(tables)
+    kept = []
+    for kind, pins, output in mapped:
+        table = nl.evaluate(gate_function(kind), {pin: values[net] for pin, net in pins.items()}, full)
+        values[output] = table
+        if table in existing and kind not in ("zero", "one"):
+            inputs[output] = existing[table]
+        else:
+            kept.append((kind, pins, output))
+    used = {"y"}
+    live = []
+    for kind, pins, output in reversed(kept):
+        if output in used and output not in inputs:
+            live.append((kind, pins, output))
+            used.update(pins.values())
+    return list(reversed(live)), {name: net for name, net in inputs.items() if name in used}
+
+
 def build_gates(mapped, inputs, structure, gates, pin_owner, pin_name, register):
     """Add the mapped gates to the patch, sharing any gate of the same kind on the same nets."""
     names = dict(inputs)
@@ -466,12 +488,14 @@ def main():
             # divisors: nets of the database on these variables, none behind the reconnected pin
             divisors = []
             seen = {}
+            existing = {}
             for net in inside:
                 if net in chain or net in ("1'b0", "1'b1"):
                     continue
                 table = database_values[net]
                 if table in (0, full):
                     continue
+                existing.setdefault(table, net)
                 canonical = min(table, table ^ full)
                 if canonical in seen:
                     continue
@@ -488,10 +512,12 @@ def main():
                 for chosen in keys:
                     on, off = restrict(target_on, target_off, divisors, chosen)
                     mapped = map_function(on, off, len(chosen), pathlib.Path(scratch), arguments.abc, arguments.genlib)
+                    inputs = {f"x{position}": divisors[index][0] for position, index in enumerate(chosen)}
+                    tables = {f"x{position}": divisors[index][1] for position, index in enumerate(chosen)}
+                    mapped, inputs = reuse_nets(mapped, inputs, tables, existing, full)
                     if best is None or len(mapped) < len(best[1]):
-                        best = (chosen, mapped)
-            chosen, mapped = best
-            inputs = {f"x{position}": divisors[index][0] for position, index in enumerate(chosen)}
+                        best = (chosen, mapped, inputs)
+            chosen, mapped, inputs = best
             trial_gates, trial_connection = build_gates(mapped, inputs, {}, [], pin_owner, pin_name, register)
             trial = nl.apply_patch(database, trial_gates, [trial_connection], KINDS)
             sources = sorted(nl.cone_sources(trial, [key]) | nl.cone_sources(patched, [key]))
