@@ -50,7 +50,11 @@ $(ECO_DONE)/rime_acq.odb: $(ECO_DONE)/inputs.sha
 
 $(ECO_DONE)/rime_acq.def $(ECO_DONE)/rime_acq.v $(ECO_DONE)/rime_acq.sdc $(ECO_DONE)/rime_acq.spef: $(ECO_DONE)/rime_acq.odb ;
 
-# the patched layout's netlist against the synthesis of the new RTL
+# The patched layout's netlist against the synthesis of the new RTL, register by register: ABC's cec
+# on our own reading of both netlists, then Yosys's equivalence passes on its own reading
 eco-done-check: $(ECO_DONE)/rime_acq.v $(BUILD)/eco/synth/rime_acq.v
 	$(PYTHON) eco/metal_check.py --reference $(BUILD)/eco/synth/rime_acq.v --netlist $(ECO_DONE)/rime_acq.v \
 		--lib-dir $(LIB_DIR) --macros $(KIT_MACROS) --work $(ECO_DONE)/check
+	WORK=$(ECO_DONE)/check REFERENCE=$(BUILD)/eco/synth/rime_acq.v LAYOUT=$(ECO_DONE)/rime_acq.v \
+		PAIRS="$$(cat $(ECO_DONE)/check/pairs.txt)" $(YOSYS) -q -l $(ECO_DONE)/check/equiv.log -c eco/metal_equiv.tcl
+	tail -n 3 $(ECO_DONE)/check/equiv_status.txt

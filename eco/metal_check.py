@@ -34,6 +34,9 @@ def main():
     reference = nl.Graph(nl.Netlist(arguments.reference), cells, held)
     layout = nl.Graph(nl.Netlist(arguments.netlist), cells, held)
     layout, names, differ = nl.pair_registers(reference, layout, arguments.ignore)
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "pairs.txt").write_text(" ".join(f"{layout_name}={reference_name}" for layout_name, reference_name in names.items()) + "\n")
     if names:
         print("metal_check: unnamed flops paired: " + ", ".join(f"{layout_name} is {reference_name}" for layout_name, reference_name in names.items()))
 
@@ -53,8 +56,6 @@ def main():
         print(f"metal_check: FAIL, random patterns show {len(differ)} differing targets: {', '.join(differ[:20])}")
         return 1
 
-    work = pathlib.Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
     nl.write_blif(reference, compared, sources, work / "reference.blif")
     nl.write_blif(layout, compared, sources, work / "layout.blif")
     verdict, example = nl.abc_cec(arguments.abc, work / "reference.blif", work / "layout.blif")

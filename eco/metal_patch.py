@@ -436,6 +436,13 @@ def main():
     structure = {}
     connections = []
     records = []
+    # Nets whose wires go anyway: the D nets that the changed registers leave, and then every
+    # database net that a patch reads. Among patches of equal size, the one that reads fewest
+    # other nets is taken, since each one more is a net routed again.
+    rerouted = set()
+    for key in changed:
+        if key in database.targets and isinstance(database.targets[key], tuple):
+            rerouted.add(database.targets[key][2].get("D"))
     for key in changed:
         if not key.startswith("reg:") or "/" in key:
             raise SystemExit(f"metal_patch: {key} changed; only register next states can be patched")
@@ -457,6 +464,7 @@ def main():
             chain.append(net)
             pin_owner, pin_name = entry[3], entry[1][1]
             net = entry[2][pin_name]
+        old_net = net
 
         # the variables: sources of the new function and of the present D pin
         new_order, new_sources = patched.cone(patched.target_nets(key))
@@ -515,9 +523,10 @@ def main():
                     inputs = {f"x{position}": divisors[index][0] for position, index in enumerate(chosen)}
                     tables = {f"x{position}": divisors[index][1] for position, index in enumerate(chosen)}
                     mapped, inputs = reuse_nets(mapped, inputs, tables, existing, full)
-                    if best is None or len(mapped) < len(best[1]):
-                        best = (chosen, mapped, inputs)
-            chosen, mapped, inputs = best
+                    cost = (len(mapped), len(set(inputs.values()) - rerouted))
+                    if best is None or cost < best[0]:
+                        best = (cost, chosen, mapped, inputs)
+            _, chosen, mapped, inputs = best
             trial_gates, trial_connection = build_gates(mapped, inputs, {}, [], pin_owner, pin_name, register)
             trial = nl.apply_patch(database, trial_gates, [trial_connection], KINDS)
             sources = sorted(nl.cone_sources(trial, [key]) | nl.cone_sources(patched, [key]))
@@ -541,12 +550,13 @@ def main():
 
         # gates of the patch, shared where kind and inputs are the same
         added, connection = build_gates(mapped, inputs, structure, gates, pin_owner, pin_name, register)
+        rerouted.update(inputs.values())
         connections.append(connection)
         log(f"{register}: {len(mapped)} gates on {len(chosen)} nets ({', '.join(inputs.values())}), "
             f"{len(added)} of them new")
         records.append({"register": register, "variables": len(variables), "exhaustive": exhaustive,
                         "divisors": len(divisors), "support": list(inputs.values()),
-                        "gates": [gate[0] for gate in mapped], "pin": f"{pin_owner}/{pin_name}", "old_net": net})
+                        "gates": [gate[0] for gate in mapped], "pin": f"{pin_owner}/{pin_name}", "old_net": old_net})
 
     # the patch on the database's netlist must give the new next state of every changed register
     patched_database = nl.apply_patch(database, gates, connections, KINDS)
