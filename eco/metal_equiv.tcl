@@ -30,10 +30,12 @@ yosys rename rime_acq gate
 
 # Flops that synthesis numbers rather than names are paired by metal_check.py
 if {[info exists ::env(PAIRS)]} {
+    yosys cd gate
     foreach pair $::env(PAIRS) {
         lassign [split $pair =] layout reference
-        yosys rename gate/$layout $reference
+        yosys rename $layout $reference
     }
+    yosys cd ..
 }
 
 # functional mode, as sign-off compares inserted scan

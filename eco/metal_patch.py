@@ -103,17 +103,18 @@ def isop(lower, upper, count, masks, full):
     return cubes, cover
 
 
-def map_function(on, off, count, work, abc, genlib):
-    """Smallest spare-gate network for a function of count inputs with don't cares."""
+COVERS = {}
+
+
+def map_cover(on, off, count, work, abc, genlib, tag):
+    """ABC's smallest mapping of either irredundant cover (of the on-set or of the off-set)."""
+    if (on, off, count) in COVERS:
+        return COVERS[(on, off, count)]
     masks, full = variable_masks(count)
-    candidates = []
-    cubes, _ = isop(on, full & ~off, count, masks, full)
-    candidates.append((cubes, "1"))
-    cubes, _ = isop(off, full & ~on, count, masks, full)
-    candidates.append((cubes, "0"))
     best = None
-    for number, (cubes, phase) in enumerate(candidates):
-        blif = work / f"function_{number}.blif"
+    for phase, lower, upper in (("1", on, full & ~off), ("0", off, full & ~on)):
+        cubes, _ = isop(lower, upper, count, masks, full)
+        blif = work / f"function_{tag}_{phase}.blif"
         lines = [".model patch", ".inputs " + " ".join(f"x{index}" for index in range(count)), ".outputs y",
                  ".names " + " ".join(f"x{index}" for index in range(count)) + " y"]
         for cube in cubes:
@@ -123,7 +124,7 @@ def map_function(on, off, count, work, abc, genlib):
         lines.append(".end")
         blif.write_text("\n".join(lines) + "\n")
         for script_number, script in enumerate(ABC_SCRIPTS):
-            mapped = work / f"mapped_{number}_{script_number}.blif"
+            mapped = work / f"mapped_{tag}_{phase}_{script_number}.blif"
             command = f"read_genlib {genlib}; read_blif {blif}; {script}; write_blif {mapped}"
             result = subprocess.run([abc, "-q", command], capture_output=True, text=True)
             if result.returncode != 0 or not mapped.exists():
@@ -134,6 +135,38 @@ def map_function(on, off, count, work, abc, genlib):
             cost = sum(1 for gate in gates if gate[0] not in ("zero", "one"))
             if best is None or cost < best[0]:
                 best = (cost, gates)
+    COVERS[(on, off, count)] = best
+    return best
+
+
+def map_function(on, off, count, work, abc, genlib):
+    """Smallest spare-gate network for a function of count inputs with don't cares.
+
+    Besides the function itself, each input XOR the function is mapped and the input put back
+    with an XOR2 (XNOR2 where that saves an inverter). A new term that never meets the old
+    value (a status bit set where it read 0 before) is then an XOR2 of the old value and the
+    term, which the don't cares allow and a plain cover does not find."""
+    masks, full = variable_masks(count)
+    best = map_cover(on, off, count, work, abc, genlib, "plain")
+    for index in range(count):
+        mask = masks[index]
+        inner_on = (on & ~mask) | (off & mask)
+        inner_off = (off & ~mask) | (on & mask)
+        if not inner_on or not inner_off:
+            continue
+        cost, inner = map_cover(inner_on, inner_off, count, work, abc, genlib, f"xor{index}")
+        gates = [(kind, pins, "y_inner" if output == "y" else output) for kind, pins, output in inner]
+        last = gates[-1] if gates and gates[-1][2] == "y_inner" else None
+        readers = sum(1 for _, pins, _ in gates for net in pins.values() if net == "y_inner")
+        if last is not None and last[0] == "inv" and not readers:
+            gates = gates[:-1] + [("xnor2", {"A": f"x{index}", "B": last[1]["A"]}, "y")]
+        else:
+            gates = gates + [("xor2", {"A": f"x{index}", "B": "y_inner"}, "y")]
+        if not check_mapped(gates, on, off, count, masks, full):
+            raise SystemExit("metal_patch: an XOR2 mapping does not implement the function")
+        cost = sum(1 for gate in gates if gate[0] not in ("zero", "one"))
+        if cost < best[0]:
+            best = (cost, gates)
     return best[1]
 
 
@@ -346,6 +379,19 @@ def reuse_nets(mapped, inputs, tables, existing, full):
     return list(reversed(live)), {name: net for name, net in inputs.items() if name in used}
 
 
+def reconnect_point(database, loads, register, net):
+    """The pin to reconnect: the D pin, or the input of the buffers that feed only it."""
+    owner, pin = register, "D"
+    chain = []
+    while True:
+        entry = database.driver.get(net)
+        if entry is None or entry[0] != "function" or entry[1][0] != "var" or len(loads.get(net, [])) != 1:
+            return owner, pin, chain, net
+        chain.append(net)
+        owner, pin = entry[3], entry[1][1]
+        net = entry[2][pin]
+
+
 def build_gates(mapped, inputs, structure, gates, pin_owner, pin_name, register):
     """Add the mapped gates to the patch, sharing any gate of the same kind on the same nets."""
     names = dict(inputs)
@@ -439,10 +485,14 @@ def main():
     # Nets whose wires go anyway: the D nets that the changed registers leave, and then every
     # database net that a patch reads. Among patches of equal size, the one that reads fewest
     # other nets is taken, since each one more is a net routed again.
+    # A buffer chain's nets change function when its input is reconnected, so no patch reads them
     rerouted = set()
+    chains = set()
     for key in changed:
-        if key in database.targets and isinstance(database.targets[key], tuple):
-            rerouted.add(database.targets[key][2].get("D"))
+        if key in database.targets and isinstance(database.targets[key], tuple) and "D" in database.targets[key][2]:
+            _, _, chain, old_net = reconnect_point(database, loads, key[4:], database.targets[key][2]["D"])
+            chains.update(chain)
+            rerouted.add(old_net)
     for key in changed:
         if not key.startswith("reg:") or "/" in key:
             raise SystemExit(f"metal_patch: {key} changed; only register next states can be patched")
@@ -453,18 +503,7 @@ def main():
         if "D" not in pins:
             raise SystemExit(f"metal_patch: register {register} has no D pin in the database")
 
-        # the pin to reconnect: the D pin, or the input of the buffers that feed only it
-        pin_owner, pin_name = register, "D"
-        chain = []
-        net = pins["D"]
-        while True:
-            entry = database.driver.get(net)
-            if entry is None or entry[0] != "function" or entry[1][0] != "var" or len(loads.get(net, [])) != 1:
-                break
-            chain.append(net)
-            pin_owner, pin_name = entry[3], entry[1][1]
-            net = entry[2][pin_name]
-        old_net = net
+        pin_owner, pin_name, chain, old_net = reconnect_point(database, loads, register, pins["D"])
 
         # the variables: sources of the new function and of the present D pin
         new_order, new_sources = patched.cone(patched.target_nets(key))
@@ -497,8 +536,23 @@ def main():
             divisors = []
             seen = {}
             existing = {}
+
+            # Outputs of gates that earlier patches added come first, since their nets are new anyway
+            for gate in gates:
+                if any(net not in database_values for net in gate["inputs"].values()):
+                    continue
+                table = nl.evaluate(gate_function(gate["kind"]),
+                                    {pin: database_values[net] for pin, net in gate["inputs"].items()}, full)
+                database_values[gate["output"]] = table
+                if table in (0, full):
+                    continue
+                existing.setdefault(table, gate["output"])
+                canonical = min(table, table ^ full)
+                if canonical not in seen:
+                    seen[canonical] = gate["output"]
+                    divisors.append((gate["output"], table))
             for net in inside:
-                if net in chain or net in ("1'b0", "1'b1"):
+                if net in chains or net in ("1'b0", "1'b1"):
                     continue
                 table = database_values[net]
                 if table in (0, full):
@@ -527,8 +581,9 @@ def main():
                     if best is None or cost < best[0]:
                         best = (cost, chosen, mapped, inputs)
             _, chosen, mapped, inputs = best
-            trial_gates, trial_connection = build_gates(mapped, inputs, {}, [], pin_owner, pin_name, register)
-            trial = nl.apply_patch(database, trial_gates, [trial_connection], KINDS)
+            trial_gates, trial_connection = build_gates(mapped, inputs, dict(structure), list(gates),
+                                                        pin_owner, pin_name, register)
+            trial = nl.apply_patch(database, gates + trial_gates, [trial_connection], KINDS)
             sources = sorted(nl.cone_sources(trial, [key]) | nl.cone_sources(patched, [key]))
             nl.write_blif(trial, [key], sources, work / "trial.blif")
             nl.write_blif(patched, [key], sources, work / "wanted.blif")
@@ -551,6 +606,7 @@ def main():
         # gates of the patch, shared where kind and inputs are the same
         added, connection = build_gates(mapped, inputs, structure, gates, pin_owner, pin_name, register)
         rerouted.update(inputs.values())
+        rerouted.update(gate["output"] for gate in added)
         connections.append(connection)
         log(f"{register}: {len(mapped)} gates on {len(chosen)} nets ({', '.join(inputs.values())}), "
             f"{len(added)} of them new")
