@@ -389,6 +389,9 @@ for {set attempt 1} {1} {incr attempt} {
 foreach {net rule} $rules_taken {
     $net setNonDefaultRule $rule
 }
+set touched [lsort -unique $touched]
+puts $report "[llength $touched] nets routed again in all"
+puts "eco_done: [llength $touched] nets routed again in all"
 if {![design_is_routed]} {
     close $report
     error "eco_done: nets left unrouted"
