@@ -52,15 +52,22 @@ def main():
     if foreign:
         print(f"metal_check: FAIL, compared logic reads {foreign[:10]}")
         return 1
-    if differ:
-        print(f"metal_check: FAIL, random patterns show {len(differ)} differing targets: {', '.join(differ[:20])}")
-        return 1
 
-    nl.write_blif(reference, compared, sources, work / "reference.blif")
-    nl.write_blif(layout, compared, sources, work / "layout.blif")
-    verdict, example = nl.abc_cec(arguments.abc, work / "reference.blif", work / "layout.blif")
-    if verdict != "equivalent":
-        print(f"metal_check: FAIL, {example[0]} differs")
+    # Every differing target is listed: those that random patterns show, then each that ABC finds
+    # among the rest, until the rest is proven equal
+    differ = set(differ)
+    for _ in range(50):
+        rest = [key for key in compared if key not in differ]
+        nl.write_blif(reference, rest, sources, work / "reference.blif")
+        nl.write_blif(layout, rest, sources, work / "layout.blif")
+        verdict, example = nl.abc_cec(arguments.abc, work / "reference.blif", work / "layout.blif")
+        if verdict == "equivalent":
+            break
+        differ.add(example[0])
+    else:
+        differ.add("(more not searched)")
+    if differ:
+        print(f"metal_check: FAIL, {len(differ)} targets differ: {', '.join(sorted(differ))}")
         return 1
     print(f"metal_check: PASS, {len(compared)} targets ({sum(key.startswith('reg:') for key in compared)} register "
           f"next states and pins, the rest outputs and macro inputs) equal over {len(sources)} sources, "
