@@ -66,6 +66,20 @@ if {![dict size $gates] && ![llength $connections]} {
     error "eco_done: the patch $::env(PATCH) is empty"
 }
 
+# The patched pins' worst paths: setup at the slow corner, hold at the fast one
+proc patched_paths {file} {
+    global connections
+    set stream [open $file w]
+    close $stream
+    foreach connection $connections {
+        lassign $connection instance pin
+        set through [get_pins "[[find_object Inst $instance] getName]/$pin"]
+        report_checks -path_delay max -scenes slow -through $through -format full -fields {slew cap} -digits 1 >> $file
+        report_checks -path_delay min -scenes fast -through $through -format full -fields {slew cap} -digits 1 >> $file
+    }
+}
+patched_paths $stage_dir/before/patched_paths.txt
+
 # Nets of the database that the patch names, and the pins that a gate's output feeds
 set new_nets {}
 dict for {number gate} $gates {
@@ -435,4 +449,5 @@ write_verilog -remove_cells $physical $stage_dir/rime_acq.v
 read_extracted $stage_dir/rime_acq.spef $corners
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 stage_report $stage_dir $corners
+patched_paths $stage_dir/patched_paths.txt
 write_sdc -no_timestamp $stage_dir/rime_acq.sdc
