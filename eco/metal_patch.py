@@ -45,8 +45,11 @@ ABC_SCRIPTS = [
 ]
 
 
+STARTED = time.time()
+
+
 def log(message):
-    print(f"metal_patch: {message}", flush=True)
+    print(f"metal_patch: {time.time() - STARTED:4.0f} s: {message}", flush=True)
 
 
 # Pattern sets
