@@ -104,3 +104,28 @@ target                  result
 
 The router's result depends on its thread count, so the layout stage is pinned at
 ``ECO_DONE_THREADS`` (4).
+
+
+Revision 1 on the final database of build c22
+---------------------------------------------
+
+``make eco-done-patch`` on the final netlist of build c22 (the release RTL with spares, its ECO
+stage finished at 16:05 UTC) found four changed registers and built them from 14 spare gates in
+8.6 minutes. The unnamed flops ``_85119_`` and ``_85120_`` of the new synthesis were paired with
+``_85045_`` and ``_85046_``, and ABC proved the other 10,988 targets of the two syntheses equal.
+
+===============================  =========  =====  ==================================  =====
+register                         variables  nets   gates                               pin
+===============================  =========  =====  ==================================  =====
+``stat_phase[0]_reg``            86         7      INV, NOR2, AOI21, AOI21, NOR2       D
+``u_ring_node.frame_data[1]``    24         4      INV, NOR2, AOI21                    D
+``u_ring_node.frame_data[24]``   20         4      NAND2, OAI21                        D
+``u_ring_node.frame_data[6]``    24         5      NAND2, XNOR2, OAI21, XOR2           D
+===============================  =========  =====  ==================================  =====
+
+The nets column counts the nets each patch reads. Two of frame_data[6]'s are outputs of gates
+that the patches of bits 1 and 24 added, so the ring node's three bits share their address
+decode. The layout stage put the gates on spares of three clusters, c12 (three gates of
+``stat_phase[0]``), c22 (four) and c23 (seven), and found 35 nets to route again: 18 nets of
+the database (the four D nets that the registers leave among them), the three clusters' tie-off
+nets and the 14 new nets. That is the bound for the nets routed again by this change.
