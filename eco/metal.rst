@@ -124,8 +124,7 @@ register                         variables  nets   gates                        
 ===============================  =========  =====  ==================================  =====
 
 The nets column counts the nets each patch reads. Two of frame_data[6]'s are outputs of gates
-that the patches of bits 1 and 24 added, so the ring node's three bits share their address
-decode. The layout stage put the gates on spares of three clusters, c12 (three gates of
+that the patches of bits 1 and 24 added, so the ring node's three bits share two gates. The layout stage put the gates on spares of three clusters, c12 (three gates of
 ``stat_phase[0]``), c22 (four) and c23 (seven), and found 35 nets to route again: 18 nets of
 the database (the four D nets that the registers leave among them), the three clusters' tie-off
 nets and the 14 new nets. That is the bound for the nets routed again by this change.
