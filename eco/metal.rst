@@ -128,3 +128,15 @@ that the patches of bits 1 and 24 added, so the ring node's three bits share two
 ``stat_phase[0]``), c22 (four) and c23 (seven), and found 35 nets to route again: 18 nets of
 the database (the four D nets that the registers leave among them), the three clusters' tie-off
 nets and the 14 new nets. That is the bound for the nets routed again by this change.
+
+The routing test (``make eco-done-layout`` at 4 threads) did not finish. Reading the database
+and its parasitics and the timing before the change took 36 minutes on the loaded machine, pin
+access 15 minutes, and the operating system stopped the router for lack of memory 15 minutes
+into its first iteration (60% done, 67 markers so far, 21 GB), while other jobs shared the
+machine. So no routed database, timing after the change or wire comparison exists yet. Before
+the change the worst paths through the four D pins had 294.5 ps of setup slack at the slow
+corner for ``stat_phase[0]`` (8.9 ns and more for the ring clock's bits) and 33.8 to 58.5 ps of
+hold slack at the fast one.
+
+The patch was also applied to the final database without routing and the netlist written from
+it: ``eco/metal_check.py`` found it equal to the synthesis of the new RTL (10,975 targets, 55 s).
