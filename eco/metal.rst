@@ -139,4 +139,5 @@ corner for ``stat_phase[0]`` (8.9 ns and more for the ring clock's bits) and 33.
 hold slack at the fast one.
 
 The patch was also applied to the final database without routing and the netlist written from
-it: ``eco/metal_check.py`` found it equal to the synthesis of the new RTL (10,975 targets, 55 s).
+it: ``eco/metal_check.py`` found it equal to the synthesis of the new RTL (10,975 targets, 55 s),
+and ``eco/metal_equiv.tcl`` proved all 10,967 points (17 minutes).
