@@ -141,6 +141,7 @@ include verify/verify.mk
 include verify/abstract.mk
 include doc/integration.mk
 include eco/eco.mk
+include eco/metal.mk
 
 # The whole sign-off: every stage to GDS and the hand-off views, the command in both modes, then the project's own
 # checks on the final database. The checks run even when the command fails, so that every miss
