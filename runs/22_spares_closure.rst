@@ -31,6 +31,12 @@ A rebuild of run 20 ran beside it until 14:44 and again from 14:51 (runs/21), an
 routes of both overlapped. The first attempt at the views was stopped at 16:50 with every other
 background job of the session, and ``make views`` then took up the sessions that were not done.
 
+A dry run, ``make -n signoff``, at 17:20 ran the recipe of the ``signoff`` target anyway, since
+that recipe calls ``$(MAKE)``, and so started a sign-off run without ``--record`` into
+build/signoff/full. The real ``make signoff`` at 17:48 was refused there (``SIGNOFF ERROR:
+another run is using .../signoff/full``). The stray run was stopped at 18:00 and ``make signoff``
+was started again, with the same command line, on the same build folder.
+
 The spare cells
 ---------------
 
