@@ -816,6 +816,9 @@ specification (section Verification, Open items).
   a clock net's via and from a tapered end against the rule's 48 nm, about 0.5 and 0.9 µm from a
   pin (run 21). The whole-block route of the same run has none. A change that lets the ECO hold
   the rule's spacing is written but has not run.
+* On run 22's final layout the farthest cell from a clk spare cluster is a buffer of the SRAM
+  clock tree in the west channels, 62.2 µm away against the specification's 55 µm. A fix there
+  would need a longer wire than the spare rule intends.
 * The ECO route's retry on DRT-1231 (routing the nets of that pin's cell again) and its fall-back to
   a whole-block route have not run, since the routes of runs 20 and 22 completed at the first
   attempt.

@@ -376,7 +376,10 @@ one) is held to 55 µm on ``clk`` and 20 µm on ``ring_clk``. Inside the dense l
 within 21 µm of a grid point (half the diagonal of the pitch). The cells farther out are port
 buffers along the west edge and cells in the channels between the snapshot banks, up to 49 µm from
 a cluster after placement. A 55 µm wire on M5 adds about 6 ps, which a late fix on those paths can
-afford. The ring logic is compact, and its two clusters sit inside it.
+afford. The ring logic is compact, and its two clusters sit inside it. On the final layout of run
+22 the clock tree of the SRAMs, which is built after the spares, had placed a buffer in the west
+channels 62.2 µm from the nearest clk cluster, so the rule misses the clk limit there and needs
+sites that reach the channels.
 
 Every spare but the flops is marked do-not-touch, so repair and resizing leave them alone. The
 flops are not, since the clock-tree builder stops on a do-not-touch register (ODB-0370). Their

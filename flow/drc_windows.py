@@ -5,7 +5,8 @@ The drc check runs the deck on a sample of the die's windows (26 x 13 of them on
 writes one GDS file for each (windowN.gds in its folder), holding the shapes that reach into that
 window; it does not print which window each one is. This reads every window file in the folders
 given, takes the window in which the centres of most of its shapes lie (the die's boundary layer
-left out), and prints each folder's windows and the count of distinct windows over all of them.
+left out), and prints each folder's windows, the count of distinct windows over all of them, the
+windows that none of them drew and a map of both.
 A file from which no window can be read is an error.
 
     $PYTHON_EXE flow/drc_windows.py build/signoff/full/drc build/signoff/drc_31/drc ...
@@ -64,6 +65,12 @@ def main():
         shown = ' '.join(f'{column},{row}' for column, row in sorted(distinct))
         print(f'{folder}: {len(files)} files, {len(distinct)} distinct windows: {shown}')
     print(f'all folders: {len(union)} distinct windows of {COLUMNS * ROWS}')
+    missing = [(column, row) for column in range(COLUMNS) for row in range(ROWS) if (column, row) not in union]
+    print(f'drawn by none: {len(missing)} windows: ' + ' '.join(f'{column},{row}' for column, row in missing))
+
+    # map of the die, north up: # drawn, . drawn by none
+    for row in reversed(range(ROWS)):
+        print(''.join('#' if (column, row) in union else '.' for column in range(COLUMNS)))
 
 
 if __name__ == '__main__':

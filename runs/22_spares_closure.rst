@@ -115,4 +115,56 @@ cause is still not known.
 Sign-off
 --------
 
-The sign-off command was still running when this record was written.
+The sign-off command, in ``func`` and ``shift`` at SS, TT and FF, with ``--record``::
+
+    ERROR faults       7 of 11 items passed, 862 s
+            error slvt_swap: the fault's build failed, which is no catch (...): [ERROR ODB-0368] Attempt to change master of dont ...
+            error scan_chain_bypass_placed_check: the command fails without the fault: make[1]: *** [verify/verify.mk:46: verify-floorplan] Error 1
+            error combiner_moved: the command fails without the fault: ...
+            error spare_cluster_removed: the command fails without the fault: ...
+    SIGNOFF FAIL rime_acq (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+Every other check passed, timing among them, with the margins of the specification held:
+
+=========================  ============================  ============================
+item                       run 20 (no spares)            run 22 (spares)
+=========================  ============================  ============================
+setup at SS                +38.5 ps                      +41.2 ps
+hold at SS, TT, FF         +18.0, +14.3, +14.0 ps        +19.1, +15.3, +14.0 ps
+worst slew SS, TT, FF      257.1, 247.5, 256.6 ps        252.7, 242.7, 251.3 ps
+IR drop VDD, VSS           1.127%, 1.057%                1.121%, 1.051% at 80.6 mW
+port skew on clk           42.6 ps (limit 48.9)          41.1 ps (limit 48.9)
+register clock-pin slew    43.9 ps at TT                 43.5 ps at TT
+drc (default windows)      pass, 28,944 markers          pass, 29,043 markers in 16 rules
+=========================  ============================  ============================
+
+``make verify`` on the same database passed scan shift through the 17 chains, the four-state
+reset run, utilization and SLVT share (6.83%, spares apart), the withdrawn shape, pass cycles,
+the bench with its probes, the abstract check in both modes, and the proof of the shift reset
+exceptions. It failed the floorplan and scan check on one item::
+
+    PASS spare_cells: 515 spares in 27 clusters, 0.92% of 55743 other cells, 0 in use
+    FAIL spare_reach: 990 ring cells, clk 62.2 um (sram_clock_u_snapshot_g_bank_0__u_sram_u_macro_buffer), limit 55.0; ring 15.6 um (_83224_), limit 20.0
+
+So the two misses are the project's own. The clock tree of the SRAMs, built after the spares,
+places its buffers beside the SRAMs' pins in the west channels, which the 30 µm grid leaves
+without a cluster; at placement the farthest cell was a port buffer at 48.6 µm. The faults that
+run ``make verify-floorplan`` cannot be judged while it fails on the clean layout, and the build
+of ``slvt_swap`` stopped on the first spare cell, since odb refuses to change the master of a
+do-not-touch cell (its script now leaves them out, and was seen to fail the SLVT check on a copy
+of run 22's final database). Both stand in signoff/pending.
+
+The fix at the cause is a cluster rule that reaches the cells in the channels, for example
+sites in sparse tiles near the SRAM pins, which changes the placement and needs another closure
+run from an empty build folder. ``--record`` wrote run 22's figures to runs/signoff.csv.
+
+DRC draws
+---------
+
+Seven more draws (``--only drc --seed N -j 1``, seeds 41 to 47, each with its own folder) ran side
+by side on run 22's GDS and passed, with 25,354 to 29,767 markers in 16 to 18 rules that stock
+blocks break too. With the default draw of the sign-off run, the eight draws reached 195 of the
+die's 338 windows; runs/22_drc_windows.txt lists each draw's windows, the 143 that none reached,
+and a map. The windows that none reached lie over the snapshot banks in the west half, along the
+west edge, and over the combiner SRAMs on the east edge. A second batch (seeds 48 to 54) was
+started at 18:35 and had not ended when this record was written.

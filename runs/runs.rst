@@ -29,7 +29,7 @@ area, which includes the tree and hold buffers from the clock tree on.
 19  ECO route probes (run 12 database)  ff9e78b  ECO             +38.5  0    +14.0  n/a       0 (probe 3)                 8,665
 20  sign-off, incremental ECO route    8d63fb8  sign-off        +38.5  0    +14.0  0         0; deck sample passes       8,665
 21  clock-tree spacing after the ECO   c98bbc0  n/a (run 22)    n/a    n/a  n/a    n/a       2 places on M4 (own check)  n/a
-22  closure with spare cells           c98bbc0  ECO             +41.2  0    +14.0  0         0                           8,664
+22  closure with spare cells           c98bbc0  sign-off        +41.2  0    +14.0  0         0; deck sample passes       8,664
 ==  ==================================  =======  ==============  =====  ===  =====  ========  ==========================  ==========
 
 The records are 01_first_synthesis.rst to 22_spares_closure.rst, one for each row. Rows 08,
@@ -37,7 +37,7 @@ The records are 01_first_synthesis.rst to 22_spares_closure.rst, one for each ro
 20 give the sign-off command's. Row 19's figures are those of its third probe, whose layout was not
 adopted then; run 20's ECO, now the flow's default, drew the same wires, net for net. Row 20 ran
 from an empty build folder on ae971fe, and its sign-off command on 8d63fb8, which adds only the
-views. runs/layout.png is the final block of run 20 (signal layers M2 to M7), and runs/signoff.csv
-holds the figures that run 20 recorded. Row 22 gives the flow's own timing after the ECO until its
-sign-off command has ended, and its area leaves out the 542 spare cells and tie-offs (67.7 µm²).
+views. runs/layout.png is the final block of run 22 (signal layers M2 to M7), and runs/signoff.csv
+holds the figures that run 22 recorded. Row 22 ended in SIGNOFF FAIL on the faults check and
+its own spare-reach check (runs/22_spares_closure.rst), and its area leaves out the 542 spare cells and tie-offs (67.7 µm²).
 Row 21's check ran on run 22's final DEF.

@@ -11,31 +11,32 @@ memory release (the 256x128 shape is not used).
 
 ## Targets and results
 
-The figures are from run 20 (the layout without spare cells), the whole sign-off run that built commit 8d63fb8's layout from an
-empty build folder (runs/20_signoff_incremental_eco.rst, runs/signoff.csv). Its stages up to
-detailed routing repeated those of runs 12 and 18 byte for byte, and the ECO then routed only the
-nets that it changed.
+The figures are from run 22, the whole run that built this layout, with its spare cells, from an
+empty build folder (runs/22_spares_closure.rst, runs/signoff.csv). Its sign-off command ended in
+`SIGNOFF FAIL` on the faults check alone, and the project's own spare-reach check failed, so the
+layout is not signed off (Status below).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 977.5 ps | setup slack +38.5 ps at SS, +308.0 ps at TT, +348.5 ps at FF, extracted, propagated clocks | run 20 | 8d63fb8 |
-| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +18.0 ps at SS, +14.3 ps at TT, +14.0 ps at FF | run 20 | 8d63fb8 |
-| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 20 | 8d63fb8 |
-| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 43.9 ps worst slew; port skew 42.6 ps at most (limit 48.9) | run 20 | 8d63fb8 |
-| size | about 50,000 cells, 14 SRAMs | 48,033 synthesized cells at LANES = 112, 14 SRAMs; 55,745 placed cells after the tree and repairs | run 20 | 8d63fb8 |
-| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 20 | 8d63fb8 |
-| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 20 | 8d63fb8 |
-| report latency | at most 200 cycles | 136 (bench, workload run) | run 20 | 8d63fb8 |
-| outline | 2:1, 52% starting utilization | 255.42 x 127.71 um die (32,620 um2, aspect 2.00), 51.9% at floorplan, 57.9% final | run 20 | 8d63fb8 |
-| SLVT share | at most 25% of cells | 6.83% (3,810 of 55,745 cells) | run 20 | 8d63fb8 |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 20 | 8d63fb8 |
-| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 20 | 8d63fb8 |
-| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 257.1 ps at SS, 247.5 ps at TT, 256.6 ps at FF | run 20 | 8d63fb8 |
-| static IR drop | 2% per rail | VDD 1.127% (7.9 mV), VSS 1.057%, at 80.6 mW (59.8 mW of it the SRAMs' estimated power) | run 20 | 8d63fb8 |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows, and three other draws, seeds 31 to 33; 28,944 markers in 16 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 20 | 8d63fb8 |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 8 of 30,014 compare points, which rest on 20,000 random cycles | run 20 | 8d63fb8 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 20 | 8d63fb8 |
-| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 20 | 8d63fb8 |
+| core clock | 977.5 ps | setup slack +41.2 ps at SS, +310.1 ps at TT, +409.7 ps at FF, extracted, propagated clocks | run 22 | c98bbc0 |
+| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +19.1 ps at SS, +15.3 ps at TT, +14.0 ps at FF | run 22 | c98bbc0 |
+| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 22 | c98bbc0 |
+| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 43.5 ps worst slew; port skew 41.1 ps at most (limit 48.9) | run 22 | c98bbc0 |
+| size | about 50,000 cells, 14 SRAMs | 48,033 synthesized cells at LANES = 112, 14 SRAMs; 55,743 placed cells after the tree and repairs | run 22 | c98bbc0 |
+| spare cells | about 1% of the cells in clusters, reach of 55 µm (clk) and 20 µm (ring_clk) | 515 spares and 27 tie-offs in 27 clusters, 0.92% of the placed cells; they serve no function until a fix uses them; reach 62.2 µm on clk (**miss**), 15.6 µm on ring_clk | run 22 | c98bbc0 |
+| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 22 | c98bbc0 |
+| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 22 | c98bbc0 |
+| report latency | at most 200 cycles | 136 (bench, workload run) | run 22 | c98bbc0 |
+| outline | 2:1, 52% starting utilization | 255.42 x 127.71 um die (32,620 um2, aspect 2.00), 51.9% at floorplan, 57.9% final (58.1% with the spares) | run 22 | c98bbc0 |
+| SLVT share | at most 25% of cells | 6.83% (3,810 of 55,743 cells, spares apart) | run 22 | c98bbc0 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 22 | c98bbc0 |
+| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 22 | c98bbc0 |
+| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 252.7 ps at SS, 242.7 ps at TT, 251.3 ps at FF | run 22 | c98bbc0 |
+| static IR drop | 2% per rail | VDD 1.121% (7.85 mV), VSS 1.051%, at 80.6 mW (59.8 mW of it the SRAMs' estimated power) | run 22 | c98bbc0 |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows, and seven other draws, seeds 41 to 47, 195 windows in all; 29,043 markers in 16 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 22 | c98bbc0 |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 8 of 30,014 compare points, which rest on 20,000 random cycles (the same in three more runs) | run 22 | c98bbc0 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 22 | c98bbc0 |
+| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 22 | c98bbc0 |
 
 ## Building
 
@@ -75,23 +76,24 @@ views. runs/ has the table of runs and a record of each run that decided somethi
 
 ## Status
 
-The layout now carries 27 clusters of spare cells for metal-only fixes (doc/specification.rst,
-Spare cells). They serve no function until a fix uses them, and every cell count, utilization and
-SLVT figure leaves them out. Run 22 built this layout from an empty build folder (stages to GDS
-and the views, runs/22_spares_closure.rst), and its sign-off run with `--record` had not ended when
-this was written. The figures of the targets table are still those of run 20, the layout
-without spares, which ended in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna,
-levels, record` (`record` writes the figures with `--record` and compares none). The RTL is frozen
-at commit e01b093, and a later change to rtl/ needs a reason from a report, a review or a failing
-test.
+Not signed off. The layout carries 27 clusters of spare cells for metal-only fixes
+(doc/specification.rst, Spare cells). Run 22 built it from an empty build folder with `make
+signoff SIGNOFF_FLAGS=--record` and ended in `SIGNOFF FAIL rime_acq (not signed off): 29 passed;
+failed: faults; not applicable: frozen, antenna, levels, record`. Every timing, layout and logic
+check passed with the specification's margins. The misses are the project's own: on the final
+layout an SRAM clock buffer in the west channels lies 62.2 µm from the nearest clk cluster,
+against 55 µm, so `make verify-floorplan` fails and three faults that use it cannot be judged,
+and the build of the `slvt_swap` fault stopped on the do-not-touch spares (fixed since). Both
+stand in signoff/pending. The rest of `make verify` passed. The RTL is frozen at commit e01b093,
+and a later change to rtl/ needs a reason from a report, a review or a failing test.
 
-Release 1.0 (run 18, tag v1.0) rebuilt the earlier layout of runs 13 and 14, whose ECO routed the
-whole block again, and passed the whole sign-off run with `--release`. Neither run 20's nor run
-22's layout has been released. Revision 1 (STATUS.DONE and ID.REVISION), to be made as a
-metal-only ECO on the spare cells, stands as a patch in eco/ with its own bench and sign-off
-configuration (signoff/rime_acq_done.toml). The open items and known weaknesses are listed in the
-integration notes (section Open items), and those of verification, with the mutants that the
-bench does not catch, in the specification (section Verification).
+Run 20, the layout without spares, was signed off (`SIGNOFF PASS rime_acq: 30 passed`) but not
+released. Release 1.0 (run 18, tag v1.0) holds the earlier layout of runs 13 and 14. Revision 1
+(STATUS.DONE and ID.REVISION), to be made as a metal-only ECO on the spare cells, stands as a
+patch in eco/ with its own bench and sign-off configuration (signoff/rime_acq_done.toml). The open
+items and known weaknesses are listed in the integration notes (section Open items), and those of
+verification, with the mutants that the bench does not catch, in the specification (section
+Verification).
 
 ## Release 1.0
 
