@@ -228,11 +228,14 @@ module rime_cdc (
         end
     end
 
-    assign ring_status_busy = status_copy[0];
-    assign ring_status_phase = status_copy[2:1];
-    assign ring_status_snap_valid = status_copy[3];
-    assign ring_status_tag = status_copy[11:4];
-    assign ring_status_snap_start = status_copy[43:12];
+    // The copy is cleared one ring edge after core_ready_sync falls, while CORE_READY follows
+    // core_ready_sync at once. Its outputs are therefore gated by core_ready_sync, so that a read that
+    // shows CORE_READY = 0 shows every field of the core as 0.
+    assign ring_status_busy = status_copy[0] && core_ready_sync;
+    assign ring_status_phase = status_copy[2:1] & {2{core_ready_sync}};
+    assign ring_status_snap_valid = status_copy[3] && core_ready_sync;
+    assign ring_status_tag = status_copy[11:4] & {8{core_ready_sync}};
+    assign ring_status_snap_start = status_copy[43:12] & {32{core_ready_sync}};
 
     // Core ready handshake. After a reset core_ready rises only once the ring has acknowledged the low and
     // both requests are seen low. A request that the core took before its reset therefore cannot be taken
