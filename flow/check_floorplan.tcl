@@ -378,7 +378,7 @@ set spare_reach {clk 55.0 ring 20.0}
 set spare_gates {NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1
     AO22x1 1 INVx2 2 BUFx2 2 TIEHIx1 1 TIELOx1 2}
 set spare_flops {clk 2 ring 3}
-set spare_clusters {clk 25 ring 2}
+set spare_clusters {clk 28 ring 2}
 
 set clusters [dict create]
 set others 0

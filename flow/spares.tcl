@@ -116,6 +116,45 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
+# SRAM clock pins lie at the core's edge, where the SRAMs' clock buffers will stand. A pin with no
+# clk site within a pitch gets one in the channel east of its SRAM, which also reaches the next
+# SRAM's pin.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set pins {}
+foreach inst $macros {
+    set box [[$inst findITerm clk] getBBox]
+    lappend pins [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set margin [expr {round(1.0 * $dbu)}]
+foreach entry [lsort -integer -index 1 $pins] {
+    lassign $entry inst px py
+    set covered 0
+    foreach site $sites {
+        lassign $site domain x y
+        if {$domain eq "clk" && hypot($x - $px, $y - $py) <= $pitch * $dbu} {
+            set covered 1
+        }
+    }
+    if {$covered} continue
+
+    set box [$inst getBBox]
+    set east [$core xMax]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            set east [expr {min($east, [$other_box xMin])}]
+        }
+    }
+    set x [expr {([$box xMax] + $east) / 2}]
+    set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $py))}]
+    lappend sites [list clk $x $y]
+}
+
 # clusters: each spare's inputs on the cluster's own tie-off, outputs open
 set spare_count 0
 set index 0
