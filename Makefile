@@ -128,7 +128,7 @@ bench:
 early: $(BUILD)/spares/rime_acq.odb
 	$(SIGNOFF) run signoff/rime_acq.toml --early $< --out $(SIGNOFF_OUT)/early
 
-test: model-test vectors bench verify-probes eco-function spares check early
+test: model-test vectors bench verify-probes spares check early
 
 ci: test
 
@@ -140,8 +140,6 @@ include flow/views.mk
 include verify/verify.mk
 include verify/abstract.mk
 include doc/integration.mk
-include eco/eco.mk
-include eco/metal.mk
 
 # The whole sign-off: every stage to GDS and the hand-off views, the command in both modes, then the project's own
 # checks on the final database. The checks run even when the command fails, so that every miss

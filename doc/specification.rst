@@ -1229,10 +1229,12 @@ Metal-only ECO: STATUS.DONE
 ---------------------------
 
 Revision 1 adds STATUS.DONE and ID.REVISION (Rime-ACQ interface, Revision 1) as a metal-only
-change of release 1.1. The frozen RTL, bench and model stay as they are, and the change is kept
-as patches in eco/ that ``make eco-src`` applies to a copy in build/eco/src, which
-signoff/rime_acq_done.toml and eco/design_done.json describe. The model computes no register
-values, so it has no patch.
+change. The frozen RTL, bench and model stay as they are, and the change is kept as patches in
+eco/ that ``make eco-src`` applies to a copy in build/eco/src, which signoff/rime_acq_done.toml
+and eco/design_done.json describe. The model computes no register values, so it has no patch.
+The patches and the metal ECO below were made for run 22's layout and run at commit 2df1002,
+whose Makefile includes them. Later commits build another layout and leave them out of the build
+and CI.
 
 DONE needs no flop of its own. Bit 0 of ``stat_phase`` in ``rime_sequencer`` is 1 in capture,
 start delay and search, and of these only the search goes idle without an ABORT, after its last

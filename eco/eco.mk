@@ -1,4 +1,5 @@
-# Revision 1 (STATUS.DONE, ID.REVISION): patches on a copy of the frozen sources (included by the Makefile)
+# Revision 1 (STATUS.DONE, ID.REVISION): patches on a copy of the frozen sources (included by the
+# Makefile of commit 2df1002, which builds run 22's layout; later commits leave it out)
 
 # The copy's path is named in eco/design_done.json
 ECO_SRC := build/eco/src

@@ -1,4 +1,5 @@
-# Revision 1 in metal alone: spare gates on the final layout (included by the Makefile after eco/eco.mk)
+# Revision 1 in metal alone: spare gates on run 22's final layout (included by the Makefile of
+# commit 2df1002 after eco/eco.mk; later commits leave it out)
 
 METAL_PATCH := $(BUILD)/eco/done_patch.txt
 ECO_DONE := $(BUILD)/eco_done

@@ -6,7 +6,8 @@ Spare gates that sit unused in the layout (Spare cells, in the specification) ar
 from their tie-off and wired to nets that already exist, the changed registers' D pins are moved
 to the new logic, and only the nets whose pins changed are routed again. Cells, places and fill
 stay as they are, so the base layers do not change. Revision 1 (STATUS.DONE and ID.REVISION) is
-the first change made this way.
+the first change made this way. Its scripts and patches run at commit 2df1002 on run 22's layout;
+later commits build another layout and leave them out of the build and CI.
 
 The work has three parts: a patch generator that works on netlists only, a layout stage in
 OpenROAD that applies the patch to the final database, and two equivalence checks of the result.

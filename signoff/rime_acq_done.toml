@@ -1,5 +1,7 @@
 # Sign-off configuration of revision 1 of rime_acq (STATUS.DONE, ID.REVISION), a metal-only ECO on
-# release 1.1. The RTL and bench are the patched copies that make eco-src writes under build/eco/src.
+# run 22's layout. It runs at commit 2df1002, whose Makefile includes eco/eco.mk and eco/metal.mk;
+# later commits build another layout and leave it out. The RTL and bench are the patched copies that
+# make eco-src writes under build/eco/src.
 include = "signoff/rime_acq.limits.toml"
 design = "eco/design_done.json"
 patience = 4

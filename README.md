@@ -47,7 +47,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI: model tests, vector check, the bench with coverage and mutants under `signoff`, the bench with its internal probes, revision 1's bench on the patched copy (`make eco-function`), the flow through placement and spare cells, the floorplan, scan and spare checks, and `signoff run --early` on the placed database |
+| `make test` | the CI: model tests, vector check, the bench with coverage and mutants under `signoff`, the bench with its internal probes, the flow through placement and spare cells, the floorplan, scan and spare checks, and `signoff run --early` on the placed database |
 | `make place` | kit set-up, synthesis, floorplan, power grid and placement, each stage saving a database under `build/` |
 | `make spares` | adds the spare-cell clusters to the placed design (build/spares/) |
 | `make check` | holds the placed design to the floorplan, scan and spare-cell targets |
@@ -59,7 +59,6 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make release RUN=N` | the views, the sign-off report of run N and a SHA-256 list in build/release/ |
 | `make verify-abstract` | times the Liberty views around the port budgets and compares them with flat timing |
 | `make integration-figures` | prints the layout, clock and scan figures of doc/integration.rst from a final database |
-| `make eco-function`, `make eco-bench`, `make eco-probes` | revision 1 (STATUS.DONE, ID.REVISION) on a patched copy of the RTL and bench in build/eco/src: lock, design and bench; with coverage and mutants; the bench with internal probes |
 | `make verify-shift-resets` | the proof that the reset exceptions of `shift` cover no path that acts during a shift |
 | `make exceptions-table` | prints the rows of the specification's table of timing exceptions, with the endpoints that each covers, from a placed database |
 | `make verify-probes` | the bench with checks on internal signals, on the RTL |
