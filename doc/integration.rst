@@ -386,8 +386,9 @@ Resets, test and scan
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node, each active low and asynchronous at
 the port, and they are independent. Each goes through a reset synchronizer of its own clock, so a
 pulse of any length is taken, but the domain's clock must run for the reset to reach the flops.
-The domain is in reset from the second edge after the port falls, and when the port rises between
-edges 0 and 1 the flops act normally from edge 5. A core reset drops CORE_READY and ends a search.
+When the port falls between edges 0 and 1, the domain still acts at edges 1 and 2 and its flops
+are held in reset from edge 3. When the port rises between edges 0 and 1, the flops act normally
+from edge 5. A core reset drops CORE_READY and ends a search.
 A ring reset stops ring traffic through the node and leaves a running search alone. The Rime-ACQ
 interface (section Resets) gives the full behaviour. Neither port has a clock budget. The SDC
 bounds the path inside the block to one period of the port's own clock and checks no hold on it,
@@ -838,8 +839,8 @@ specification (section Verification, Open items).
 * The Liberty views read the paths from ``rst_n`` and ``ring_rst_n`` optimistic by the insertion
   delay of their clock (see Timing abstract), so the chip should time those two ports flat or keep
   that much margin on their ``set_max_delay``.
-* A reset reaches the logic on the second clock edge after the port falls, so a sample or ring byte
-  in those two edges is still taken.
+* A domain still acts at the first two clock edges after its reset port falls: a sample or ring
+  byte taken there is handled as usual, and a report beat registered at the second edge is sent.
 * The kit's DRC deck is judged on a sample of windows in each run. Run 20 adds three other draws on
   its final GDS, and run 15 three on the layout of run 13. The four draws of run 20 cover 147 of the
   die's 338 windows, and the rest of the die is not checked.

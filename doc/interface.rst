@@ -176,7 +176,8 @@ not. Outside a capture a sample is otherwise ignored.
 When the core takes ACQUIRE, the next 20,460 samples taken form the snapshot, sample 0 first. The
 core takes the command shortly after the CONTROL write (see Crossing latencies), at an edge that
 depends on the phase of the two clocks, so which port sample opens the snapshot is not fixed
-relative to the ring. SNAP_START says which one. It is the number of samples taken before the
+relative to the ring. The sample taken at the take edge, if one is offered, is the snapshot's
+sample 0. SNAP_START says which one it was. It is the number of samples taken before the
 snapshot's first sample, counted from the end of the core reset. For example, if 1,000 samples
 arrive while the core is idle after reset and the next one opens the snapshot, SNAP_START reads
 1,000 once the snapshot is complete.
@@ -210,7 +211,7 @@ Candidates are ranked by metric (larger first), then by bin (smaller first), the
 (smaller first). Bin and delay together are unique within a search, so there are no remaining
 ties. An empty sorter slot is sent as metric 0, delay 15'h7FFF and bin 8'hFF, and loses to any
 candidate, including one with metric 0. Every pass that the size rule below allows has at least
-76 sortable lanes (the last pass of a bin), so a report never contains an empty slot.
+12 sortable lanes (the last pass of a bin at 96 lanes), so a report never contains an empty slot.
 
 Report timing
 ~~~~~~~~~~~~~
@@ -224,9 +225,14 @@ and ``rpt_valid`` is 1 in the cycle after that edge. At 112 lanes the first repo
 c_L + 20,848 to c_L + 20,851, and every later report follows 20,480 edges after the one before.
 A search of BIN_COUNT bins sends BIN_COUNT × PASS_COUNT reports unless it is aborted.
 
-After SEARCH, the first pass starts 256 edges after the last write of the code load, which is
-not visible at the ports. The reports then follow each other every 20,480 edges at the same
-offset from their pass as above.
+After SEARCH, the code load's last write is at the take + 10,232 and sample 0 of the first pass
+is read at the take + 10,488, where the take is the edge at which the core takes the command. The
+rank r beat of pass k is then registered at edge
+
+  take + 10,488 + 20,459 + LANES + 21 + 20,480k + r.
+
+At 112 lanes rank 3 of the first report is registered at the take + 31,083, which is 31,106.5 to
+31,107.5 ``clk`` cycles after the ring edge that takes d3 of the CONTROL write.
 
 For example, the first ACQUIRE after a core reset, at 112 lanes with BIN_COUNT = 1,
 PASS_FIRST = 0 and PASS_COUNT = 1 and an all-zero snapshot, gives this single report.
@@ -483,27 +489,35 @@ adds one cycle of its own clock.
      - to
      - latency
    * - ring edge that takes d3 of a CONTROL write
-     - the core sees the command (``cmd_valid``)
-     - 1 ring_clk cycle plus 3 ``clk`` cycles
+     - ``cmd_valid`` rises, at the third ``clk`` edge after the ring edge that follows d3. The core
+       takes the command at the next ``clk`` edge.
+     - 1 ring_clk cycle plus 2 to 3 ``clk`` cycles to ``cmd_valid``
    * - the core's take
      - PENDING falls, with the command's error bits already set
      - 7 to 12 ring_clk cycles
    * - a change of BUSY, PHASE, SNAP_VALID, TAG or SNAP_START in the core
-     - the new value in STATUS or SNAP_START on the ring side
-     - at most about 187 ns, a little over 9 ring_clk cycles (176 ns seen in the bench)
-   * - end of a core reset of 4 to 6 ns
-     - CORE_READY reads 1
-     - 6.0 to 6.7 ring_clk cycles
-   * - end of a core reset of 200 ns or more
-     - CORE_READY reads 1
-     - 3.5 to 3.9 ring_clk cycles
+     - the new value in every read of STATUS or SNAP_START whose command byte is taken this long
+       after the change
+     - 10 ring_clk cycles (11 with a metastable synchronizer)
+   * - fall of ``rst_n``
+     - CORE_READY reads 0, with every core field at 0, from the read whose command byte is taken
+       this long after the fall
+     - 2.1 to 3.2 ring_clk cycles
+   * - fall of ``rst_n``
+     - a pending command is withdrawn (PENDING 0, ERR_DROPPED 1)
+     - one ring_clk cycle after CORE_READY reads 0
+   * - rise of ``rst_n`` after a core reset of 4 to 6 ns
+     - the ring edge that takes the command byte of the first read that shows CORE_READY = 1
+     - 6.9 to 7.9 ring_clk cycles
+   * - rise of ``rst_n`` after a core reset of 200 ns or more
+     - the ring edge that takes the command byte of the first read that shows CORE_READY = 1
+     - 4.3 to 5.3 ring_clk cycles
 
-After a long core reset CORE_READY returns sooner, because the ring side has acknowledged the low
-while the reset lasted. The core takes the command one ``clk`` cycle after it sees it (Rime-ACQ specification, Clock
-crossing). In the block testbench an ACQUIRE written on the ring reaches the capture about 23.5
-``clk`` cycles after the frame's last byte. The first report of a SEARCH comes 31,105 ``clk`` cycles after the command,
-which covers the take, a code load of about 10,232 cycles, the start wait of 256, one pass and the
-report latency.
+The ring side refreshes its status copy every 6 ring_clk cycles, so a change in the core reaches
+the copy within 9 ring_clk cycles. After a long core reset CORE_READY returns sooner, because the
+ring side has acknowledged the low while the reset lasted. In the block testbench an ACQUIRE
+written on the ring takes the snapshot's sample 0 23.5 to 24.5 ``clk`` cycles after the ring edge
+that takes d3.
 
 
 Commands
@@ -530,7 +544,8 @@ DOP_START, DOP_STEP and SEARCH_SIZE with it. Later writes to them only affect th
 For ACQUIRE and SEARCH the core then makes these checks. Each sets its own error bit, and any one
 refuses the command.
 
-* ERR_BUSY when the core is busy.
+* ERR_BUSY when the core is busy. The checks use the core's state before the take edge, so ACQUIRE
+  or SEARCH taken at the edge that registers a search's last beat is refused with ERR_BUSY.
 * ERR_NO_SNAPSHOT for SEARCH when snapshot-valid is 0.
 * ERR_SIZE when BIN_COUNT is 0, PASS_COUNT is 0, or PASS_FIRST + PASS_COUNT exceeds
   ceil(20,460 / LANES), which is 214, 183 or 160 at 96, 112 or 128 lanes.
@@ -627,13 +642,14 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-From the second edge after ``rst_n`` falls, every core flop is held in reset, because the reset
-synchronizer asserts the reset on a clock edge. ``rpt_valid`` and
-every ``rpt_`` field are 0, a report burst in progress is cut, and no sample is taken or counted.
-Code load, capture and search stop. Snapshot-valid, the tag, SNAP_START and the sample count return
-to 0. ``core_ready`` falls, and the ring side sees it a few ring_clk cycles later and withdraws a
-pending command with ERR_DROPPED. The ring registers keep their values, and ring traffic through
-the node goes on.
+When ``rst_n`` falls between edges 0 and 1, the core still acts at edges 1 and 2, and its flops are
+held in reset from edge 3, because the reset synchronizer asserts the reset on a clock edge. A
+sample at edge 1 or 2 is taken and counted, and a report beat registered at edge 2 is sent. From
+edge 3 ``rpt_valid`` and every ``rpt_`` field are 0, a report burst in progress is cut, and no
+sample is taken or counted. Code load, capture and search stop. Snapshot-valid, the tag, SNAP_START
+and the sample count return to 0. ``core_ready`` falls, and the ring side sees it and withdraws a
+pending command with ERR_DROPPED, at the latencies under Crossing latencies. The ring registers keep
+their values, and ring traffic through the node goes on.
 
 When ``rst_n`` rises between edges 0 and 1, edges 1 to 4 are still in reset and edge 5 is the
 first at which the core acts. A sample offered at edge 5 is taken and counted (it is sample 0 of
@@ -644,8 +660,9 @@ it, ACQUIRE, SEARCH and ABORT are refused with ERR_NOT_READY.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-From the second ring edge after ``ring_rst_n`` falls, ``ring_out_valid`` and ``ring_out_data`` are
-0 and no byte is passed on. All ring registers, PENDING and the error bits are 0, and a command
+When ``ring_rst_n`` falls between ring edges 0 and 1, the node still acts at ring edges 1 and 2, so
+a byte taken at ring edge 2 is passed on. From ring edge 3 ``ring_out_valid`` and ``ring_out_data``
+are 0 and no byte is passed on. All ring registers, PENDING and the error bits are 0, and a command
 that the core has not taken is withdrawn. A command that the core has taken, a running search and
 its reports go on.
 
@@ -712,7 +729,7 @@ until the core takes the next ACQUIRE, SEARCH or ABORT, or until a core reset.
    * - a command refused at the ring side (ERR_PENDING, ERR_NOT_READY), CLEAR, a set-up write
      - unchanged, the core never sees them
    * - core reset
-     - cleared from the second edge after ``rst_n`` falls
+     - cleared at edge 3 after ``rst_n`` falls between edges 0 and 1
    * - ring reset alone
      - unchanged in the core
 
@@ -724,8 +741,9 @@ The core sends DONE in the same status transfer as BUSY and PHASE, so the three 
 the same ring edge, with the latency of a change of BUSY under Crossing latencies. A read
 therefore never shows BUSY = 1 with DONE = 1, and PHASE reads 0 whenever BUSY is 0. At the end of
 a search, a read whose command byte is taken before the edge of the last beat shows BUSY = 1 and
-DONE = 0, a read taken more than one ring_clk cycle after the latency shows BUSY = 0 and
-DONE = 1, and a read in between shows one pair or the other. From then on STATUS shows BUSY = 0
+DONE = 0, a read whose command byte is taken 10 ring_clk cycles or more after that edge (11 with
+a metastable synchronizer) shows BUSY = 0 and DONE = 1, and a read in between shows one pair or
+the other. From then on STATUS shows BUSY = 0
 with DONE = 0 only after a command has been taken, after a core reset, or while the ring side
 refills its copy after a ring reset (below).
 
@@ -742,13 +760,14 @@ reads 0x00000158 in revision 1 and 0x00000118 in releases 1.0 and 1.1. An ABORT 
      - latency
    * - the edge of the last beat of a search
      - BUSY = 0 and DONE = 1 in STATUS, from one status copy
-     - as for BUSY, at most about 187 ns
+     - as for BUSY, in every read whose command byte is taken 10 ring_clk cycles or more after it
    * - the core's take of ACQUIRE, SEARCH or ABORT
      - DONE = 0 in STATUS
      - as for BUSY, and always by the time PENDING falls
    * - ``rst_n`` falls
      - STATUS reads DONE = 0
-     - once the ring side sees ``core_ready`` low, when it clears its copy
+     - with CORE_READY = 0, from the read whose command byte is taken 2.1 to 3.2 ring_clk cycles
+       after the fall
    * - ``ring_rst_n`` rises between ring edges 0 and 1
      - DONE in STATUS again
      - from the read whose command byte is taken at ring edge 10
@@ -760,8 +779,9 @@ Resets in revision 1
 ~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears DONE with the rest of the core's state. The ring side keeps its last status
-copy until it sees ``core_ready`` low, so a read in those few ring_clk cycles may still show
-DONE = 1. It then clears the copy, and until CORE_READY returns every field from the core reads 0.
+copy until it sees ``core_ready`` low, so a read taken before then (Crossing latencies) may still
+show DONE = 1. It then clears the copy, and until CORE_READY returns every field from the core
+reads 0.
 For example, a read whose command byte is taken at the first ring edge after a core reset of
 200 ns reads 0x00000000 when no command was pending, and once CORE_READY reads 1, STATUS reads
 0x00000008 (no snapshot, no DONE). Both revisions read the same.

@@ -461,9 +461,10 @@ different edges: a report beat could leave half-cleared, and a clock-gate enable
 could change in the middle of a cycle. The reset network is timed from the last flop as an
 ordinary path.
 
-When ``rst_n`` falls between clock edges 0 and 1, the core's flops are in reset from edge 2. When
-it rises between edges 0 and 1, the first two flops release at edge 2, the reset ends at edge 4,
-and edge 5 is the first at which the core flops act normally. The same holds for ``ring_rst_n``
+When ``rst_n`` falls between clock edges 0 and 1, the core still acts at edges 1 and 2, and its
+flops are held in reset from edge 3. When it rises between edges 0 and 1, the first two flops
+release at edge 2, the reset ends at edge 4, and edge 5 is the first at which the core flops act
+normally. The same holds for ``ring_rst_n``
 on ``ring_clk``. A reset pulse of any length clears the first two flops at once, so every flop of
 the domain sees at least two reset edges. Samples and ring bytes that arrive before the reset has
 reached the flops are handled as in normal operation.
@@ -512,7 +513,9 @@ and SNAP_START return as status.
 A core reset can be shorter than one ``ring_clk`` period, so the ring side might never see it.
 ``core_ready`` therefore falls with the core reset and stays low until the ring side has
 acknowledged seeing it low. When the ring side sees ``core_ready`` low it withdraws a pending
-request and sets ERR_DROPPED. After its reset the core takes a request only once it has seen the
+request and sets ERR_DROPPED, and it clears its status copy. The copy's outputs are gated by the
+synchronized ``core_ready`` as well, since the copy is cleared one ring edge after CORE_READY falls,
+so that a read that shows CORE_READY = 0 shows every field of the core as 0. After its reset the core takes a request only once it has seen the
 request low. A command is thus run once or reported as dropped, never run twice.
 
 Timing exceptions

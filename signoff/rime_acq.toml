@@ -78,7 +78,7 @@ reason = "status and refusal bits, held from the acknowledge until the next requ
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through rime_reset_sync"
+reason = "port resets enter through rime_reset_sync, two synchronizing flops and two plain flops, so each domain's reset is asserted and released on an edge of its own clock, and only while that clock runs"
 
 # In shift, test_mode bypasses the reset synchronizers so that the port drives every flop's reset
 [[crossing]]
