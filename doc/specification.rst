@@ -365,21 +365,22 @@ the control logic. Each 15 µm tile with at least 24 control registers of one do
 at its centre: every ``ring_clk`` register counts for the ring domain, and on ``clk`` the registers
 of the sequencer, the report unit and the crossing, with the combiner's registers of at most
 8 bits (its valids, state and counters). Where both domains reach 24 in one tile, the ring cluster
-is placed. On this floorplan the rule gives 21 regular clusters, 4 beside the core's control logic
-and 2 ring clusters beside the ring node, that is 515 spares and 27 tie-offs, 1.05% of the other
-placed cells. The legalizer then puts each spare on the nearest free site while every other cell
-is held in place.
+is placed. The SRAMs' clock pins lie at the core's north and south edges, where the clock tree
+later puts each SRAM's clock buffer, and the grid leaves the channels between the snapshot banks
+empty. So every SRAM clock pin with no clk site within one pitch gets a clk cluster in the channel
+east of its SRAM, taken from west to east, and that cluster also reaches the next bank's pin. On
+this floorplan the rules give 21 regular clusters, 3 beside the core's control logic, 2 ring
+clusters beside the ring node and 4 in the bank channels, that is 572 spares and 30 tie-offs,
+1.17% of the other placed cells. The legalizer then puts each spare on the nearest free site while
+every other cell is held in place.
 
 The largest distance from a standard cell to the nearest cluster with a flop of its own domain
 (a cell belongs to the ring domain if it is a ``ring_clk`` register or lies in the data cone of
 one) is held to 55 µm on ``clk`` and 20 µm on ``ring_clk``. Inside the dense logic every cell lies
-within 21 µm of a grid point (half the diagonal of the pitch). The cells farther out are port
-buffers along the west edge and cells in the channels between the snapshot banks, up to 49 µm from
-a cluster after placement. A 55 µm wire on M5 adds about 6 ps, which a late fix on those paths can
-afford. The ring logic is compact, and its two clusters sit inside it. On the final layout of run
-22 the clock tree of the SRAMs, which is built after the spares, had placed a buffer in the west
-channels 62.2 µm from the nearest clk cluster, so the rule misses the clk limit there and needs
-sites that reach the channels.
+within 21 µm of a grid point (half the diagonal of the pitch), and every SRAM clock pin lies within
+one pitch of a clk cluster. In run 23 the cell farthest from a clk cluster was a port buffer
+44.6 µm away after placement, and a hold buffer 45.0 µm away after the clock trees. A 55 µm wire on M5 adds about 6 ps, which a late fix on those paths can afford. The ring logic
+is compact, and its two clusters sit inside it.
 
 Every spare but the flops is marked do-not-touch, so repair and resizing leave them alone. The
 flops are not, since the clock-tree builder stops on a do-not-touch register (ODB-0370). Their
@@ -402,7 +403,7 @@ Spares are named ``spare_cNN_KIND`` (for example ``spare_c07_nand21``), with flo
 ``spare_cNN_clk_flopN`` or ``spare_cNN_ring_flopN``, so ``get_cells spare_*`` finds them all.
 Cell counts, utilization and the SLVT share are reported with the spares apart, and the size
 target is the synthesized count. The floorplan and scan check (``make check``, ``make
-verify-floorplan``) holds 25 clk and 2 ring clusters, the mix above in each, a spare share of 0.8%
+verify-floorplan``) holds 28 clk and 2 ring clusters, the mix above in each, a spare share of 0.8%
 to 1.2% of the other cells, every input of an unused spare on its cluster's tie-off, and the two
 distance limits.
 
