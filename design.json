@@ -67,7 +67,11 @@
       "+test=abort",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_copy_search",
+      "+test=reset_copy_search_late",
+      "+test=reset_copy_idle",
+      "+test=reset_copy_capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1725,6 +1725,286 @@ module rime_acq_tb;
         $display("core_reset: mid-search, mid-capture, first-cycle sample, and resets in every handshake phase done");
     endtask
 
+    // Status copy after a core reset. CORE_READY follows the ring side's synchronized core_ready at once,
+    // and the copy of BUSY, PHASE, SNAP_VALID, TAG and SNAP_START is cleared one ring edge later, so that
+    // edge is a window in which a read could show CORE_READY = 0 with the old fields. Each trial pulses
+    // rst_n low for five clk periods (4.89 ns), falling on the first falling edge of clk at least 5 ns after
+    // ring edge 0 (18.6 ns in reset_copy_search_late, which moves the window one edge later), and makes one
+    // read whose command byte is taken at ring edge k. A read that shows CORE_READY = 0 must show every
+    // field from the core as 0, and one that shows CORE_READY = 1 must equal the read before the reset. A
+    // SNAP_START read shows no CORE_READY, so it is judged by the edge at which the bench expects
+    // CORE_READY to fall, which every STATUS read of these runs checks.
+    localparam logic [31:0] CORE_FIELDS = 32'h0000_FF57;
+    localparam real COPY_RESET_AFTER_EDGE = 5.0;
+    localparam real COPY_RESET_LATE = 18.6;
+    localparam int COPY_RESET_CLKS = 5;
+    localparam int COPY_EDGES = 6;
+
+    int copy_reads_ready = 0;
+    int copy_reads_zero = 0;
+    int copy_reads_wrong = 0;
+    int copy_windows_status = 0;
+    int copy_windows_snap_start = 0;
+
+    // Read whose command byte is taken at ring edge command_edge
+    task automatic ring_read_at(logic [6:0] address, longint command_edge, output logic [31:0] data);
+        frame_header(NODE_ID, {1'b0, address}, 32'h3CA5_69F0);
+        for (int n = 0; n < 4; n++) frame_kinds[2 + n] = n + 1;
+        ring_send(6, command_edge - 2, 1'b1);
+        if (last_frame_edge - 4 != command_edge) fail($sformatf("read planned at ring edge %0d took its command byte at %0d", command_edge, last_frame_edge - 4));
+        data = {read_bytes[3], read_bytes[2], read_bytes[1], read_bytes[0]};
+    endtask
+
+    // Both resets, then CORE_READY and the set-up: BIN_COUNT 1, PASS_FIRST 0, PASS_COUNT 1 with the
+    // workload's CODE_INIT and Doppler words, so that the one report is the workload vectors' first burst.
+    // The first trial starts with start_up and reads the set-up back.
+    task automatic copy_trial_start(bit first);
+        if (first) begin
+            start_up();
+        end else begin
+            stage = "both resets";
+            ring_next();
+            ring_rst_n = 1'b0;
+            ring_reset_defaults();
+            core_reset_assert();
+            ring_idle(3);
+            core_reset_release(0);
+            ring_next();
+            ring_rst_n = 1'b1;
+            ring_idle(RELEASE_EDGES + 2);
+            wait_core_ready(40, "after both resets");
+            check_status("after both resets", 0, PHASE_IDLE, 0, 1);
+        end
+        if (setup_words[3][15:8] != 8'd0) fail("the workload vectors' first pass is not pass 0");
+        if (first) begin
+            write_setup(setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], search_size(1, 0, 1));
+        end else begin
+            write_register(REG_CODE_INIT, setup_words[0][31:0]);
+            write_register(REG_DOP_START, setup_words[1][31:0]);
+            write_register(REG_DOP_STEP, setup_words[2][31:0]);
+            write_register(REG_SEARCH_SIZE, search_size(1, 0, 1));
+        end
+        // Samples ahead of the snapshot, so that SNAP_START is not 0
+        feed_junk(37, 3);
+    endtask
+
+    // Complete snapshot, then ABORT before the first pass can report: idle with SNAP_VALID and TAG, as after
+    // a finished search
+    task automatic copy_snapshot_idle();
+        longint last_sample;
+        acquire_known(0, 0, 1'b0, last_sample);
+        command(CMD_ABORT);
+        check_status("snapshot, then ABORT", 0, PHASE_IDLE, 0, 1);
+    endtask
+
+    task automatic read_snap_start(string where, output logic [31:0] value);
+        ring_read(REG_SNAP_START, value);
+        register_checks++;
+        if (value != 32'(snap_start_model)) fail($sformatf("%s: SNAP_START %0d, expected %0d", where, value, snap_start_model));
+    endtask
+
+    // The core reset of a trial and its one read, at ring edge edge0 + k. Returns the read value, the first
+    // k at which the bench expects CORE_READY = 0, and when rst_n fell after ring edge 0. core_ready falls
+    // at the third clk edge after rst_n (two to assert the reset synchronizer, one for the flop), the ring
+    // side's synchronizer takes it at the next ring edge j and shows it from edge j + 1 on, so CORE_READY
+    // reads 0 from the read taken at edge j + 2. The copy is cleared at that same edge, so that read is the
+    // one that takes CORE_READY = 0 together with the copy as it was before the reset.
+    task automatic copy_reset_read(logic [6:0] address, int k, real after_edge, output logic [31:0] value, output int zero_k, output real fall_after);
+        longint edge0;
+        longint seen_edge;
+        real fall_time;
+        real ready_fall_time;
+        real margin;
+        edge0 = ring_cycle + 3;
+        fork
+            ring_read_at(address, edge0 + k, value);
+            begin
+                #(ring_edge_time(edge0) + after_edge - $realtime);
+                core_reset_assert();
+                fall_time = $realtime;
+                repeat (3) @(posedge clk);
+                ready_fall_time = $realtime;
+                repeat (COPY_RESET_CLKS - 3) @(negedge clk);
+                core_reset_release(0);
+            end
+        join
+        fall_after = fall_time - ring_edge_time(edge0);
+        seen_edge = longint'($floor((ready_fall_time - RING_ORIGIN) / RING_PERIOD)) + 2;
+        margin = ring_edge_time(seen_edge) - ready_fall_time;
+        if (margin < 1.0 || margin > RING_PERIOD - 1.0) fail($sformatf("core_ready falls %0.3f ns before a ring edge, too close to time", margin));
+        if (fall_after <= 0.0 || fall_after >= RING_PERIOD) fail($sformatf("rst_n fell %0.3f ns after ring edge 0", fall_after));
+        zero_k = int'(seen_edge + 2 - edge0);
+    endtask
+
+    // Judges one read of a trial against the read before the reset, counts it and prints it
+    task automatic copy_check(string scenario, bit is_status, int k, logic [31:0] prior, logic [31:0] value, int zero_k, real fall_after);
+        bit expect_ready;
+        bit ready;
+        bit window;
+        string name;
+        string outcome;
+        string mark;
+        name = "SNAP_START";
+        if (is_status) name = "STATUS";
+        expect_ready = k < zero_k;
+        if (is_status) begin
+            status_checks++;
+            ready = value[3];
+            if (ready != expect_ready) begin
+                fail($sformatf("%s STATUS k=%0d: CORE_READY %0d (0x%08h), the bench expects %0d from rst_n falling %0.2f ns after ring edge 0",
+                               scenario, k, ready, value, expect_ready, fall_after));
+            end
+        end else begin
+            register_checks++;
+            ready = expect_ready;
+        end
+        window = !ready && k == zero_k;
+        if ((is_status ? (prior & CORE_FIELDS) : prior) == 32'd0) fail($sformatf("%s %s k=%0d: the read before the reset shows no field from the core (0x%08h)", scenario, name, k, prior));
+        if (ready) begin
+            if (value !== prior) begin
+                copy_reads_wrong++;
+                outcome = "FAIL, CORE_READY 1 but not the value before the reset";
+                fail($sformatf("%s %s k=%0d: read 0x%08h with CORE_READY 1, the value before the reset is 0x%08h", scenario, name, k, value, prior));
+            end else begin
+                copy_reads_ready++;
+                outcome = "CORE_READY 1, the value before the reset";
+            end
+        end else begin
+            if (window && is_status) copy_windows_status++;
+            if (window && !is_status) copy_windows_snap_start++;
+            if (is_status && (value & CORE_FIELDS) != 32'd0) begin
+                outcome = "FAIL, CORE_READY 0 with core fields set";
+                fail($sformatf("%s STATUS k=%0d: read 0x%08h, CORE_READY 0 with BUSY %0d PHASE %0d SNAP_VALID %0d DONE %0d TAG %0d (0x%08h before the reset)",
+                               scenario, k, value, value[0], value[2:1], value[4], value[6], value[15:8], prior));
+            end else if (is_status && (value & ~CORE_FIELDS & ~32'h8) != (prior & ~CORE_FIELDS & ~32'h8)) begin
+                outcome = "FAIL, ring-side bits changed";
+                fail($sformatf("%s STATUS k=%0d: read 0x%08h, PENDING or error bits differ from 0x%08h before the reset", scenario, k, value, prior));
+            end else if (!is_status && value != 32'd0) begin
+                outcome = "FAIL, CORE_READY 0 with SNAP_START not 0";
+                fail($sformatf("%s SNAP_START k=%0d: read %0d (0x%08h) at an edge where CORE_READY reads 0, expected 0 (%0d before the reset)",
+                               scenario, k, value, value, prior));
+            end else begin
+                copy_reads_zero++;
+                outcome = "CORE_READY 0, every core field 0";
+            end
+            if (outcome != "CORE_READY 0, every core field 0") copy_reads_wrong++;
+        end
+        mark = "";
+        if (window) mark = " [window]";
+        $display("copy %s %s k=%0d: rst_n fell %0.2f ns after ring edge 0, CORE_READY 0 from k=%0d, read 0x%08h, before 0x%08h: %s%s",
+                 scenario, name, k, fall_after, zero_k, value, prior, outcome, mark);
+    endtask
+
+    // After the trial's read: CORE_READY returns and the core shows its reset state
+    task automatic copy_after_reset(string where);
+        wait_core_ready(40, where);
+        check_status(where, 0, PHASE_IDLE, 0, 1);
+        check_snap_start(where);
+    endtask
+
+    task automatic copy_summary(string name, int status_windows, int snap_start_windows);
+        $display("%s: %0d reads with CORE_READY 1 equal to the value before the reset, %0d with CORE_READY 0 and every core field 0, %0d wrong; %0d STATUS and %0d SNAP_START reads at the edge where CORE_READY falls",
+                 name, copy_reads_ready, copy_reads_zero, copy_reads_wrong, copy_windows_status, copy_windows_snap_start);
+        if (copy_windows_status < status_windows || copy_windows_snap_start < snap_start_windows) begin
+            fail($sformatf("%0d STATUS and %0d SNAP_START reads at the edge where CORE_READY falls, %0d and %0d wanted: the window was not probed",
+                           copy_windows_status, copy_windows_snap_start, status_windows, snap_start_windows));
+        end
+    endtask
+
+    // Scenario A after a finished search (the case of the report): STATUS read at ring edge k, one search
+    // of one pass for each. A search takes 41,000 cycles, so k = 1 to 3 and k = 4 to 6 are two runs. In the
+    // second rst_n falls late in the ring cycle, so that core_ready falls after ring edge 1 and the window is
+    // at k = 4 instead of 3; each run then reads in the window.
+    task automatic test_copy_search(int k_first, int k_last, real after_edge);
+        int beats;
+        int zero_k;
+        real fall_after;
+        longint last_sample;
+        logic [31:0] prior;
+        logic [31:0] value;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        for (int k = k_first; k <= k_last; k++) begin
+            arm_watchdog(4 * PASS_CYCLES);
+            copy_trial_start(k == k_first);
+            expect_preloads(1'b0, register_model[REG_SEARCH_SIZE]);
+            acquire_known(1, 0, 1'b0, last_sample);
+            wait_bursts_done();
+            check_preloads_done();
+            wait_cycle(burst_last_seen[burst_count - 1] + 200);
+            check_status("search done", 0, PHASE_IDLE, 0, 1);
+            check_snap_start("search done");
+            prior = last_status;
+            stage = $sformatf("A: search, then STATUS at k=%0d", k);
+            copy_reset_read(REG_STATUS, k, after_edge, value, zero_k, fall_after);
+            copy_check("A", 1'b1, k, prior, value, zero_k, fall_after);
+            copy_after_reset("after the trial's reset");
+        end
+        copy_summary(test_name, 1, 0);
+    endtask
+
+    // Scenario A with SNAP_START reads, from a complete snapshot and an ABORT, which leaves STATUS and
+    // SNAP_START as a finished search does in half the time
+    task automatic test_copy_idle();
+        int beats;
+        int zero_k;
+        real fall_after;
+        logic [31:0] prior;
+        logic [31:0] value;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        for (int k = 1; k <= COPY_EDGES; k++) begin
+            arm_watchdog(2 * PASS_CYCLES);
+            copy_trial_start(k == 1);
+            copy_snapshot_idle();
+            read_snap_start("snapshot, then ABORT", prior);
+            stage = $sformatf("A: snapshot, then SNAP_START at k=%0d", k);
+            copy_reset_read(REG_SNAP_START, k, COPY_RESET_AFTER_EDGE, value, zero_k, fall_after);
+            copy_check("A", 1'b0, k, prior, value, zero_k, fall_after);
+            copy_after_reset("after the trial's reset");
+        end
+        copy_summary("reset_copy_idle", 0, 1);
+    endtask
+
+    // Scenario B, a reset during a capture: STATUS reads in the first capture after the resets (BUSY,
+    // PHASE capture), SNAP_START reads in a capture that follows a complete snapshot (TAG 1, SNAP_START
+    // of that snapshot)
+    task automatic test_copy_capture();
+        int beats;
+        int zero_k;
+        real fall_after;
+        logic [31:0] prior;
+        logic [31:0] value;
+
+        load_case("workload", 0, 0, 1'b0, beats);
+        for (int k = 1; k <= COPY_EDGES; k++) begin
+            arm_watchdog(PASS_CYCLES);
+            copy_trial_start(k == 1);
+            stage = $sformatf("B: capture, then STATUS at k=%0d", k);
+            command(CMD_ACQUIRE);
+            snap_valid_model = 1'b0;
+            check_status("capture", 1, PHASE_CAPTURE, 0, 1);
+            prior = last_status;
+            copy_reset_read(REG_STATUS, k, COPY_RESET_AFTER_EDGE, value, zero_k, fall_after);
+            copy_check("B", 1'b1, k, prior, value, zero_k, fall_after);
+            copy_after_reset("after the trial's reset");
+        end
+        for (int k = 1; k <= COPY_EDGES; k++) begin
+            arm_watchdog(2 * PASS_CYCLES);
+            copy_trial_start(1'b0);
+            copy_snapshot_idle();
+            command(CMD_ACQUIRE);
+            snap_valid_model = 1'b0;
+            check_status("second capture", 1, PHASE_CAPTURE, 0, 1);
+            read_snap_start("second capture", prior);
+            stage = $sformatf("B: second capture, then SNAP_START at k=%0d", k);
+            copy_reset_read(REG_SNAP_START, k, COPY_RESET_AFTER_EDGE, value, zero_k, fall_after);
+            copy_check("B", 1'b0, k, prior, value, zero_k, fall_after);
+            copy_after_reset("after the trial's reset");
+        end
+        copy_summary("reset_copy_capture", 1, 1);
+    endtask
+
     // Another node's frame with our ID at byte 2: taken from there, it would write ABORT to CONTROL
     function automatic void foreign_frame();
         frame_bytes[0] = 8'h13;
@@ -1997,6 +2277,10 @@ module rime_acq_tb;
             "search_prn": test_search_prn();
             "refusals":   test_refusals();
             "abort":      test_abort();
+            "reset_copy_search":  test_copy_search(1, 3, COPY_RESET_AFTER_EDGE);
+            "reset_copy_search_late": test_copy_search(4, COPY_EDGES, COPY_RESET_LATE);
+            "reset_copy_idle":    test_copy_idle();
+            "reset_copy_capture": test_copy_capture();
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
             "ring":       test_ring();
