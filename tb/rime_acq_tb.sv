@@ -198,9 +198,10 @@ module rime_acq_tb;
         watchdog_ns = $realtime + real'(cycles) * clk_period + 2.0e5;
     endtask
 
-    // Reset synchronizer models: two stages cleared at once, then two plain flops, so the reset
-    // reaches the logic on the second edge after the port falls and leaves it on the fourth edge
-    // after the port rises; the fifth is the first at which logic acts
+    // Reset synchronizer models: two stages cleared at once, then two plain flops, so the domain's
+    // reset falls at the second edge after the port falls (the logic still acts at edges 1 and 2 and
+    // is held from edge 3) and rises at the fourth edge after the port rises; the fifth is the first
+    // at which logic acts
     logic [1:0] core_sync_model = 2'b00;
     logic [1:0] ring_sync_model = 2'b00;
     logic [1:0] core_assert_model = 2'b00;
