@@ -69,7 +69,6 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=reset_copy_search",
-      "+test=reset_copy_search_late",
       "+test=reset_copy_idle",
       "+test=reset_copy_capture"
     ]

@@ -1730,7 +1730,7 @@ module rime_acq_tb;
     // and the copy of BUSY, PHASE, SNAP_VALID, TAG and SNAP_START is cleared one ring edge later, so that
     // edge is a window in which a read could show CORE_READY = 0 with the old fields. Each trial pulses
     // rst_n low for five clk periods (4.89 ns), falling on the first falling edge of clk at least 5 ns after
-    // ring edge 0 (18.6 ns in reset_copy_search_late, which moves the window one edge later), and makes one
+    // ring edge 0 (18.6 ns from k = 4 on in reset_copy_search, which moves the window one edge later), and makes one
     // read whose command byte is taken at ring edge k. A read that shows CORE_READY = 0 must show every
     // field from the core as 0, and one that shows CORE_READY = 1 must equal the read before the reset. A
     // SNAP_START read shows no CORE_READY, so it is judged by the edge at which the bench expects
@@ -1913,10 +1913,9 @@ module rime_acq_tb;
     endtask
 
     // Scenario A after a finished search (the case of the report): STATUS read at ring edge k, one search
-    // of one pass for each. A search takes 41,000 cycles, so k = 1 to 3 and k = 4 to 6 are two runs. In the
-    // second rst_n falls late in the ring cycle, so that core_ready falls after ring edge 1 and the window is
-    // at k = 4 instead of 3; each run then reads in the window.
-    task automatic test_copy_search(int k_first, int k_last, real after_edge);
+    // of one pass for each. From k = 4 on, rst_n falls late in the ring cycle, so that core_ready falls
+    // after ring edge 1 and the window is at k = 4 instead of 3; both phases are then read in the window.
+    task automatic test_copy_search();
         int beats;
         int zero_k;
         real fall_after;
@@ -1925,9 +1924,9 @@ module rime_acq_tb;
         logic [31:0] value;
 
         load_case("workload", 0, 0, 1'b0, beats);
-        for (int k = k_first; k <= k_last; k++) begin
+        for (int k = 1; k <= COPY_EDGES; k++) begin
             arm_watchdog(4 * PASS_CYCLES);
-            copy_trial_start(k == k_first);
+            copy_trial_start(k == 1);
             expect_preloads(1'b0, register_model[REG_SEARCH_SIZE]);
             acquire_known(1, 0, 1'b0, last_sample);
             wait_bursts_done();
@@ -1937,11 +1936,11 @@ module rime_acq_tb;
             check_snap_start("search done");
             prior = last_status;
             stage = $sformatf("A: search, then STATUS at k=%0d", k);
-            copy_reset_read(REG_STATUS, k, after_edge, value, zero_k, fall_after);
+            copy_reset_read(REG_STATUS, k, k < 4 ? COPY_RESET_AFTER_EDGE : COPY_RESET_LATE, value, zero_k, fall_after);
             copy_check("A", 1'b1, k, prior, value, zero_k, fall_after);
             copy_after_reset("after the trial's reset");
         end
-        copy_summary(test_name, 1, 0);
+        copy_summary(test_name, 2, 0);
     endtask
 
     // Scenario A with SNAP_START reads, from a complete snapshot and an ABORT, which leaves STATUS and
@@ -2278,8 +2277,7 @@ module rime_acq_tb;
             "search_prn": test_search_prn();
             "refusals":   test_refusals();
             "abort":      test_abort();
-            "reset_copy_search":  test_copy_search(1, 3, COPY_RESET_AFTER_EDGE);
-            "reset_copy_search_late": test_copy_search(4, COPY_EDGES, COPY_RESET_LATE);
+            "reset_copy_search":  test_copy_search();
             "reset_copy_idle":    test_copy_idle();
             "reset_copy_capture": test_copy_capture();
             "core_reset": test_core_reset();
