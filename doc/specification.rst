@@ -1181,6 +1181,13 @@ timing, and the bench with checks on internal signals. They also prove that the 
 under the reset exceptions of ``shift`` cannot act during a shift (Timing exceptions), which passed
 on the placed database with spare cells. The README gives the figures of the latest run.
 
+The bench's runs ``reset_copy_search``, ``reset_copy_idle`` and ``reset_copy_capture`` reset the
+core after a finished search, after a complete snapshot and during a capture, and read STATUS or
+SNAP_START once after each reset, with the command byte at each of the six ring edges after the
+fall of ``rst_n``. A read that shows CORE_READY = 0 must show every field of the core as 0, and
+each run must read at the edge at which CORE_READY falls. With the status copy's outputs ungated
+(commit 2df1002) the runs fail at that edge.
+
 Mutants
 ~~~~~~~
 
