@@ -609,7 +609,7 @@ reach the pins, which it approaches on M4 or M5 from outside.
 Spare cells
 -----------
 
-The layout carries 27 clusters of spare cells for metal-only fixes (specification, section Spare
+The layout carries 30 clusters of spare cells for metal-only fixes (specification, section Spare
 cells). They serve no function until a fix uses them. Each cluster holds two NAND2x1, two NOR2x1,
 one each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1, XNOR2x1 and AO22x1 (the mux), two INVx2,
 two BUFx2, one TIEHIx1 and one TIELOx1, and two SDFHx1 flops for ``clk`` or three for
@@ -618,12 +618,13 @@ two BUFx2, one TIEHIx1 and one TIELOx1, and two SDFHx1 flops for ``clk`` or thre
 not, and their clock pins are tied, so they are in no clock tree and no scan chain.
 
 A fix joins a spare flop to the nearest leaf net of its domain's clock tree and leaves its scan-in
-and scan-enable tied, so the flop stays out of the chains. The cells of a cluster lie within 6.3 µm
+and scan-enable tied, so the flop stays out of the chains. The cells of a cluster lie within 5.1 µm
 of each other, around the centres below, from ``make integration-figures`` on the final database
-of run 22. The grid clusters sit on a 30 µm pitch over the standard-cell area, the control
-clusters beside the core's control registers, and the ring clusters beside the ring node.
+of run 23. The grid clusters sit on a 30 µm pitch over the standard-cell area, the control
+clusters beside the core's control registers, the ring clusters beside the ring node, and the
+bank-channel clusters near the SRAM clock pins at the core's north and south edges.
 
-.. list-table:: Spare clusters of run 22 (centre of the cells, µm)
+.. list-table:: Spare clusters of run 23 (centre of the cells, µm)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -646,61 +647,61 @@ clusters beside the core's control registers, and the ring clusters beside the r
      - 19
      - grid
    * - ``spare_c02``
-     - 78.6
+     - 78.7
      - 47.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c03``
-     - 78.6
-     - 77.1
+     - 78.7
+     - 77.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c04``
-     - 108.8
-     - 47.1
+     - 108.7
+     - 47.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c05``
-     - 108.8
-     - 77.3
+     - 108.7
+     - 77.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c06``
-     - 138.7
+     - 138.8
      - 17.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c07``
-     - 138.6
-     - 47.2
+     - 138.7
+     - 47.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c08``
-     - 138.9
-     - 77.1
+     - 138.8
+     - 77.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c09``
      - 168.7
-     - 17.1
+     - 17.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c10``
-     - 168.7
-     - 47.2
+     - 168.8
+     - 47.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c11``
-     - 168.8
+     - 168.7
      - 77.2
      - ``clk``
      - 19
@@ -712,96 +713,114 @@ clusters beside the core's control registers, and the ring clusters beside the r
      - 19
      - grid
    * - ``spare_c13``
-     - 198.7
+     - 198.8
      - 17.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c14``
-     - 198.8
-     - 47.0
+     - 198.7
+     - 47.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c15``
-     - 198.8
-     - 77.4
+     - 198.7
+     - 77.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c16``
-     - 198.8
-     - 107.1
+     - 198.7
+     - 107.3
      - ``clk``
      - 19
      - grid
    * - ``spare_c17``
-     - 228.5
-     - 17.1
+     - 228.7
+     - 17.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c18``
-     - 228.7
-     - 46.9
+     - 228.6
+     - 47.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c19``
-     - 229.1
-     - 77.4
+     - 228.7
+     - 77.5
      - ``clk``
      - 19
      - grid
    * - ``spare_c20``
      - 228.8
-     - 107.1
+     - 107.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c21``
      - 176.2
-     - 99.5
+     - 99.7
      - ``clk``
      - 19
      - control
    * - ``spare_c22``
      - 176.2
-     - 114.7
+     - 114.6
      - ``ring_clk``
      - 20
-     - ring node
+     - ring
    * - ``spare_c23``
-     - 191.3
-     - 114.7
+     - 191.4
+     - 114.8
      - ``ring_clk``
      - 20
-     - ring node
+     - ring
    * - ``spare_c24``
-     - 206.3
-     - 114.8
+     - 206.2
+     - 114.6
      - ``clk``
      - 19
      - control
    * - ``spare_c25``
-     - 221.2
-     - 69.7
+     - 221.1
+     - 69.8
      - ``clk``
      - 19
      - control
    * - ``spare_c26``
-     - 221.3
-     - 84.7
+     - 32.3
+     - 124.1
      - ``clk``
      - 19
-     - control
+     - bank channel
+   * - ``spare_c27``
+     - 32.3
+     - 3.2
+     - ``clk``
+     - 19
+     - bank channel
+   * - ``spare_c28``
+     - 106.2
+     - 124.1
+     - ``clk``
+     - 19
+     - bank channel
+   * - ``spare_c29``
+     - 106.2
+     - 3.2
+     - ``clk``
+     - 19
+     - bank channel
 
 Open items
 ----------
 
 The ECO on the routed database routes again only the nets of the cells that it changed and keeps
-every other wire, so a later metal or functional ECO moves few wires. In run 22 it routed 168 nets
-again in 40 minutes at 7 threads, and every other net kept its wires. The clock and routing figures above must be printed again after any ECO.
+every other wire, so a later metal or functional ECO moves few wires. In run 23 it routed 236 nets
+again in 39 minutes at 7 threads, and every other net kept its wires. The clock and routing figures above must be printed again after any ECO.
 
 These items are open. Those that concern verification alone, such as the repeatability of the
 sign-off command's ``rtl`` check and the reset exceptions of ``shift``, are listed in the Rime-ACQ
@@ -813,13 +832,9 @@ specification (section Verification, Open items).
   written, so the kept clock wires stay as the routing stage drew them. While the rules are off,
   though, a new wire may be drawn next to a kept clock wire at the default spacing rather than the
   rule's. The sign-off ``routing`` check holds such nets to the LEF's spacing only, so it does not
-  see that. ``make clock-spacing`` finds 2 such places in run 22's layout, both on M4, 24 nm from
-  a clock net's via and from a tapered end against the rule's 48 nm, about 0.5 and 0.9 µm from a
-  pin (run 21). The whole-block route of the same run has none. A change that lets the ECO hold
-  the rule's spacing is written but has not run.
-* On run 22's final layout the farthest cell from a clk spare cluster is a buffer of the SRAM
-  clock tree in the west channels, 62.2 µm away against the specification's 55 µm. A fix there
-  would need a longer wire than the spare rule intends.
+  see that. ``make clock-spacing`` finds 1 such place in run 23's layout, on M4, 24 nm from a
+  clock net's tapered end against the rule's 48 nm, 0.96 µm from a pin (2 in run 22, runs/21).
+  The ECO does not yet hold the rule's spacing.
 * The ECO route's retry on DRT-1231 (routing the nets of that pin's cell again) and its fall-back to
   a whole-block route have not run, since the routes of runs 20 and 22 completed at the first
   attempt.

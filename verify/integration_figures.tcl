@@ -458,17 +458,19 @@ if {$corner eq "slow"} {
             }
             incr inversions $hops
         }
+        # The last flop may also be a functional output register, so its other ports are let be
         set outputs [ports_downstream [[[lindex $insts end] findITerm QN] getNet] 8 0]
-        if {[llength $outputs] != 1 || [lindex $outputs 0 0] ne "scan_out\[$index\]"} {
-            set names [join [lmap entry $outputs {lindex $entry 0}] ,]
-            error "integration: chain $index reaches the ports '$names', not scan_out\[$index\]"
+        set scan_out [lsearch -inline -index 0 -exact $outputs "scan_out\[$index\]"]
+        set names [join [lmap entry $outputs {lindex $entry 0}] ,]
+        if {![llength $scan_out] || [llength [lsearch -all -regexp -index 0 $outputs {^scan_out}]] != 1} {
+            error "integration: chain $index reaches the ports '$names', not scan_out\[$index\] alone among the scan outputs"
         }
-        incr inversions [expr {$length + [lindex $outputs 0 1]}]
+        incr inversions [expr {$length + [lindex $scan_out 1]}]
         lassign [source_of [[[lindex $insts 0] findITerm CLK] getNet]] kind clock_port
         if {$kind ne "port" || $clock_port ne $clock} {
             error "integration: chain $index is clocked from '$clock_port', not $clock"
         }
-        lappend rows [list $index $clock $length $scan_in [lindex $outputs 0 0] \
+        lappend rows [list $index $clock $length $scan_in [lindex $scan_out 0] \
             [expr {$inversions % 2 ? "inverted" : "true"}]]
         incr total $length
     }
