@@ -9,13 +9,11 @@ and ``ring_clk`` at 20 ns, and contains 14 SRAMs.
 
 The layout, clock and scan figures below are printed by ``make integration-figures DB=... SPEF=...
 OUT=...`` from the final database, in two openroad sessions (SS, then FF) of about 150 s in all.
-That database is the one of run 20, which built the block from an empty build folder and ran the
+That database is the one of run 23, which built the block from an empty build folder and ran the
 whole sign-off on it; the IR drop and the power come from the same run. Its ECO routed only the
-nets that it changed. Release 1.0 (run 18, tag ``v1.0``) holds the earlier layout of run 13,
-whose ECO routed the whole block again: its pins, outline, grid, cells and scan chains are the
-same as run 20's, but its whole-block route drew every signal wire again, so its insertion delays
-differ from those below by up to 4 ps and its count of nets by highest layer by a few dozen nets
-(runs/20_signoff_incremental_eco.rst).
+nets that it changed. Release 1.0 (run 18, tag ``v1.0``) holds an earlier layout, that of run 13,
+with another outline, other pin positions and no spare cells, so its views and not these figures
+serve a chip built on it.
 
 
 Outline and pins
@@ -25,7 +23,7 @@ The block is placed in R0, north up, so that its west edge faces the decimator. 
 the x axis (MX) keeps the sample and report edges and swaps north and south. The origin is the
 south-west corner of the die.
 
-.. list-table:: Outline, run 20
+.. list-table:: Outline, run 23
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -34,13 +32,13 @@ south-west corner of the die.
      - height (µm)
      - position (µm)
    * - die
-     - 255.420
-     - 127.710
-     - (0, 0) to (255.420, 127.710)
+     - 254.880
+     - 127.440
+     - (0, 0) to (254.880, 127.440)
    * - core
-     - 246.780
-     - 123.390
-     - (4.320, 2.160) to (251.100, 125.550)
+     - 246.240
+     - 123.120
+     - (4.320, 2.160) to (250.560, 125.280)
 
 Every signal pin is a 24 × 84 nm shape at the die edge, on M4 on the east and west edges and on M5
 on the north and south edges, at least 0.288 µm apart. The table gives each group's span along its
@@ -48,7 +46,7 @@ edge, as y on the east and west edges and x on the north and south edges. The bi
 in index order except for ``smp_i``, ``smp_q`` and ``rpt_rank``, so the chip must take each bit's
 position from the figures' list of single pins.
 
-.. list-table:: Signal pins, run 20
+.. list-table:: Signal pins, run 23
    :header-rows: 1
    :widths: 10 34 8 8 20 20
 
@@ -69,32 +67,32 @@ position from the figures' list of single pins.
        ``rpt_metric[31:0]``, ``rpt_last``
      - M4
      - 59
-     - y 79.788 to 103.980
+     - y 79.788 to 101.676
      - bits interleaved
    * - east
      - ``rpt_tag[7:0]``
      - M4
      - 8
-     - y 120.684 to 123.276
+     - y 121.260 to 123.276
      -
    * - north
      - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``,
        ``ring_clk``, ``ring_rst_n``
      - M5
      - 20
-     - x 192.684 to 199.596
+     - x 190.092 to 198.156
      - bits interleaved
    * - north
      - ``rst_n``
      - M5
      - 1
-     - x 200.748
+     - x 198.444
      -
    * - north
      - ``clk``
      - M5
      - 1
-     - x 225.228
+     - x 224.652
      -
    * - south
      - ``scan_in[16:0]``, ``scan_out[16:0]``
@@ -106,13 +104,13 @@ position from the figures' list of single pins.
      - ``scan_en``
      - M5
      - 1
-     - x 150.636
+     - x 137.676
      -
    * - south
      - ``test_mode``
      - M5
      - 1
-     - x 199.884
+     - x 198.156
      -
 
 The edges and regions are fixed by the floorplan (samples within 6 µm of the middle of the west
@@ -132,7 +130,7 @@ which run north to south over the whole core, and M8 carries stripes of the same
 east to west. The abstract LEF gives the M8 stripes as pins too, so the chip can join the grid on
 either layer.
 
-.. list-table:: Supply stripes on M8 and M9, run 20
+.. list-table:: Supply stripes on M8 and M9, run 23
    :header-rows: 1
    :widths: 8 8 10 8 10 32 24
 
@@ -149,14 +147,14 @@ either layer.
      - 23
      - 1.600
      - x = 9.320 + 10.800 k, k = 0 to 22 (9.320 to 246.920)
-     - y 2.151 to 125.559
+     - y 2.151 to 125.289
    * - VSS
      - M9
      - pins
      - 23
      - 1.600
      - x = 7.320 + 10.800 k, k = 0 to 22 (7.320 to 244.920)
-     - y 2.151 to 125.559
+     - y 2.151 to 125.289
    * - VDD
      - M8
      - stripes
@@ -209,7 +207,7 @@ worst point is near the SRAM clock root in the middle of the core.
 Clocks
 ------
 
-.. list-table:: Clocks and their registers, run 20
+.. list-table:: Clocks and their registers, run 23
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -237,7 +235,7 @@ the early min and late max columns give the extremes with the derates. The SRAMs
 their own, rooted at the flops' tree root and tuned to clock them level with or a little ahead of
 the flops, to ease their input hold.
 
-.. list-table:: Insertion delay at SS, run 20 (ps)
+.. list-table:: Insertion delay at SS, run 23 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -252,29 +250,29 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 228.5
-     - 247.0
-     - 305.4
-     - 346.1
-     - 370.1
+     - 263.3
+     - 282.0
+     - 298.7
+     - 320.5
+     - 343.4
    * - ``clk``
      - SRAMs
      - 14
-     - 249.1
-     - 264.8
-     - 285.0
-     - 296.1
-     - 314.0
+     - 240.6
+     - 255.9
+     - 277.7
+     - 285.3
+     - 302.8
    * - ``ring_clk``
      - flops
      - 243
-     - 79.1
-     - 85.7
+     - 78.4
+     - 84.9
+     - 86.1
      - 87.2
-     - 89.9
-     - 97.0
+     - 94.0
 
-.. list-table:: Insertion delay at FF, run 20 (ps)
+.. list-table:: Insertion delay at FF, run 23 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -289,31 +287,31 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 144.8
-     - 156.0
-     - 191.0
-     - 234.2
-     - 250.4
+     - 163.3
+     - 174.6
+     - 186.4
+     - 203.9
+     - 217.4
    * - ``clk``
      - SRAMs
      - 14
-     - 156.6
-     - 166.5
-     - 183.0
-     - 192.0
-     - 203.8
+     - 150.7
+     - 160.2
+     - 178.0
+     - 184.4
+     - 195.5
    * - ``ring_clk``
      - flops
      - 243
-     - 47.8
-     - 51.4
-     - 53.1
-     - 56.0
-     - 60.2
+     - 47.9
+     - 51.5
+     - 52.5
+     - 53.7
+     - 57.7
 
 A real driver at the port adds its own delay and slew. With the SDC's ``BUFx4_ASAP7_75t_L`` on the
-port, the mean flop arrival of ``clk`` in run 20 is 15.6 ps later at SS (321.1 ps) and 6.1 ps later
-at FF (197.1 ps), and that of ``ring_clk`` 9.9 ps and 4.5 ps later (97.1 ps and 57.6 ps).
+port, the mean flop arrival of ``clk`` in run 23 is 15.5 ps later at SS (314.2 ps) and 6.0 ps later
+at FF (192.4 ps), and that of ``ring_clk`` 10.2 ps and 4.6 ps later (96.2 ps and 57.2 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -322,7 +320,7 @@ The budgets of the interface (390 ps in and 440 ps out on ``clk``, 10 ns on ``ri
 on every port in ``shift``) count from the mean arrival of the clock at the block's flops, not
 from the clock port. In the SDC each port delay names, through ``at_mean_arrival``, the register
 clock pin nearest that mean at every corner. For the chip this means that the block's ``clk`` pin
-is a clock sink with the mean insertion delay above (305.4 ps at SS and 191.0 ps at FF from an
+is a clock sink with the mean insertion delay above (298.7 ps at SS and 186.4 ps at FF from an
 ideal edge). When the chip's tree clocks the decimator's and the tracking-channel manager's
 registers at that same time, the decimator has 390 ps from its clock edge to bring a sample to the
 west pins, and the tracking-channel manager gets the report bits at its pins 440 ps before its next
@@ -334,7 +332,7 @@ The registers on port paths are not all at the mean. Their offset from it is cov
 block's own sign-off against the same budgets, and is given here for a chip that times the block
 flat.
 
-.. list-table:: Port registers, run 20 (ps)
+.. list-table:: Port registers, run 23 (ps)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -348,35 +346,35 @@ flat.
    * - ``clk``
      - SS
      - 108
-     - 305.4
-     - 285.3 to 345.4
-     - 60.1
-     - 40.0
+     - 298.7
+     - 289.8 to 313.3
+     - 23.5
+     - 14.6
    * - ``clk``
      - FF
      - 108
-     - 191.0
-     - 175.9 to 233.5
-     - 57.6
-     - 42.5
+     - 186.4
+     - 181.9 to 203.9
+     - 22.0
+     - 17.5
    * - ``ring_clk``
      - SS
-     - 181
-     - 87.2
-     - 85.7 to 89.9
-     - 4.2
-     - 2.7
+     - 180
+     - 86.1
+     - 84.9 to 87.2
+     - 2.3
+     - 1.2
    * - ``ring_clk``
      - FF
-     - 181
-     - 53.1
-     - 51.4 to 56.0
-     - 4.5
-     - 2.9
+     - 180
+     - 52.5
+     - 51.5 to 53.7
+     - 2.2
+     - 1.2
 
-The largest offset on ``clk`` is at the first flop of scan chain 0
-(``u_snapshot.g_bank[5].slot[0]_reg``), which ``scan_in[0]`` feeds, and that on ``ring_clk`` at
-the first flop of ``u_cdc.u_core_ready_sync``. In ``func`` the scan ports take the budgets of the
+The largest offset on ``clk`` is at ``u_snapshot.g_bank[6].slot[2]_reg``, a register of a sample
+input, and that on ``ring_clk`` at ``u_ring_node.frame_data[13]_reg`` (SS) and
+``u_ring_node.frame_write_reg`` (FF). In ``func`` the scan ports take the budgets of the
 functional ports on their chain's clock.
 
 
@@ -433,9 +431,9 @@ The flops are stitched into 17 chains after synthesis: 16 on ``clk``, ordered in
 to east, and one on ``ring_clk``. No chain crosses between the clocks. The four flops of each
 reset synchronizer (8 in all) and the SRAMs are outside the chains. The scan flop (SDFH) has only
 an inverting output, so a chain of odd length inverts between ``scan_in`` and ``scan_out``, which
-all 17 do in run 20.
+all 17 do in run 23.
 
-.. list-table:: Scan chains, run 20
+.. list-table:: Scan chains, run 23
    :header-rows: 1
    :widths: 10 14 12 18 18 28
 
@@ -568,7 +566,7 @@ Routing over the block
 
 Signals route on M2 to M7 and never above.
 
-.. list-table:: Nets by their highest routing layer, run 20
+.. list-table:: Nets by their highest routing layer, run 23
    :header-rows: 1
    :widths: 25 25 25
 
@@ -576,23 +574,23 @@ Signals route on M2 to M7 and never above.
      - signal nets
      - clock nets
    * - M2
-     - 1,502
-     - 0
+     - 1,429
+     - 1
    * - M3
-     - 42,580
+     - 42,438
      - 519
    * - M4
-     - 9,894
-     - 354
+     - 9,955
+     - 360
    * - M5
-     - 409
-     - 150
+     - 451
+     - 159
    * - M6
-     - 486
-     - 10
+     - 475
+     - 8
    * - M7
-     - 27
-     - 1
+     - 35
+     - 0
 
 The 72 nets of a single pin, such as SRAM read bits that nothing reads, have no wire. M8 and M9
 carry only the supply mesh. The abstract LEF obstructs M1 to M7 over the whole outline and has the
