@@ -175,7 +175,10 @@ Floorplan
 The outline is a rectangle twice as wide as it is tall, at 52% starting utilization (synthesized
 cells and macros over the core area). The macros take 8,808 µm² and the cells synthesized at
 112 lanes take 6,996 µm², so the core needs about 30,390 µm². With its height rounded to whole
-0.27 µm rows it is 246.8 × 123.4 µm. Data flows from west to east.
+0.27 µm rows it is 246.78 × 123.39 µm, and with the margins for the pins and the M4 track grid
+the die is 255.42 × 127.71 µm. The outline was fixed at that size at RTL freeze, so the floorplan
+keeps it for every later netlist, and the floorplan check holds the die to it. Data flows from
+west to east.
 
 * Snapshot. Two rows of five banks run along the west halves of the north and south edges, each
   bank with a routing channel on its pin side. The north row also holds the code SRAM, so six

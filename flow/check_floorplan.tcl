@@ -28,9 +28,13 @@ set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 set core_middle [expr {($core_left + $core_right) / 2}]
 
-# outline
+# outline, fixed at RTL freeze
 set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($ratio - 2.0) < 0.01}] [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
+set frozen_die {255.420 127.710}
+set outline_ok [expr {abs($ratio - 2.0) < 0.01 && abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.001
+    && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.001}]
+verdict outline $outline_ok [format "die %.2f x %.2f um, %.3f:1, frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    $ratio {*}$frozen_die]
 
 # utilization at the floorplan: synthesized cells and SRAMs over the core
 set floorplan_db [odb::dbDatabase_create]

@@ -17,7 +17,10 @@ proc microns {value} {
 }
 
 # outline
-# The core is twice as wide as high and holds the synthesized cells and the SRAMs at 52%.
+# The core was sized at RTL freeze to hold the synthesized cells and the SRAMs at 52%, twice as
+# wide as high, and stays at that size: a later netlist must not move the outline.
+set core_width 246.780
+set core_height 123.390
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,11 +32,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height) * $row_height}]
-set core_width [expr {2.0 * $core_height}]
 
 # Margins of 2.16 um (north, south) and 4.32 um (east, west) keep the die at 2:1 and put the
 # core origin on the M4 track grid, so that SRAM pins land on tracks.
