@@ -102,7 +102,8 @@ $(BUILD)/spares/rime_acq.odb: $(BUILD)/spares/inputs.sha
 
 # floorplan, scan and spare targets on the placed design
 check: $(BUILD)/spares/rime_acq.odb
-	DB_IN=$< FLOORPLAN_DB=$(BUILD)/floorplan/rime_acq.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+	DB_IN=$< FLOORPLAN_DB=$(BUILD)/floorplan/rime_acq.odb SPARES_LIST=$(BUILD)/spares/spares.txt \
+		$(OPENROAD_RUN) flow/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/spares

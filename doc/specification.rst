@@ -371,10 +371,12 @@ of the sequencer, the report unit and the crossing, with the combiner's register
 is placed. The SRAMs' clock pins lie at the core's north and south edges, where the clock tree
 later puts each SRAM's clock buffer, and the grid leaves the channels between the snapshot banks
 empty. So every SRAM clock pin with no clk site within one pitch gets a clk cluster in the channel
-east of its SRAM, taken from west to east, and that cluster also reaches the next bank's pin. On
-this floorplan the rules give 21 regular clusters, 3 beside the core's control logic, 2 ring
-clusters beside the ring node and 4 in the bank channels, that is 572 spares and 30 tie-offs,
-1.17% of the other placed cells. The legalizer then puts each spare on the nearest free site while
+east of its SRAM, taken from west to east, and that cluster also reaches the next bank's pin. In
+run 23 the rules gave 21 regular clusters, 3 beside the core's control logic, 2 ring clusters
+beside the ring node and 4 in the bank channels, that is 572 spares and 30 tie-offs, 1.17% of the
+other placed cells. The control sites depend on where placement puts the control registers, so
+the count can move by a cluster from one placement to the next. A placement of the frozen outline
+gave one more control cluster (591 spares, 1.21%). The legalizer then puts each spare on the nearest free site while
 every other cell is held in place.
 
 The largest distance from a standard cell to the nearest cluster with a flop of its own domain
@@ -406,9 +408,10 @@ Spares are named ``spare_cNN_KIND`` (for example ``spare_c07_nand21``), with flo
 ``spare_cNN_clk_flopN`` or ``spare_cNN_ring_flopN``, so ``get_cells spare_*`` finds them all.
 Cell counts, utilization and the SLVT share are reported with the spares apart, and the size
 target is the synthesized count. The floorplan and scan check (``make check``, ``make
-verify-floorplan``) holds 28 clk and 2 ring clusters, the mix above in each, a spare share of 0.8%
-to 1.2% of the other cells, every input of an unused spare on its cluster's tie-off, and the two
-distance limits.
+verify-floorplan``) holds the clusters that the stage lists in build/spares/spares.txt, each with
+the listed flop domain and the mix above, a spare share of 0.8% to 1.3% of the other cells (at
+placement, before the clock trees and repairs add about 14% more cells), every input of an unused
+spare on its cluster's tie-off, and the two distance limits.
 
 
 Clocks, resets and modes

@@ -102,7 +102,7 @@ name = "scan_chain_bypass_placed_check"
 build = "openroad -exit -no_init -threads 2 tests/faults/scan_chain_bypass.tcl"
 command = "make verify-floorplan DB=build/final/rime_acq.odb"
 says = "FAIL scan_chains"
-needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb", "build/place/scan_chains.txt"]
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb", "build/place/scan_chains.txt", "build/spares/spares.txt"]
 
 [[fault]]
 name = "report_lost_reset"
@@ -115,14 +115,14 @@ name = "combiner_moved"
 build = "openroad -exit -no_init -threads 2 tests/faults/combiner_moved.tcl"
 command = "make verify-floorplan DB=build/final/rime_acq.odb"
 says = "FAIL combiner_column"
-needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb"]
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb", "build/spares/spares.txt"]
 
 [[fault]]
 name = "spare_cluster_removed"
 build = "openroad -exit -no_init -threads 2 tests/faults/spare_cluster_removed.tcl"
 command = "make verify-floorplan DB=build/final/rime_acq.odb"
 says = "FAIL spare_cells"
-needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb"]
+needs = ["build/final/rime_acq.odb", "build/floorplan/rime_acq.odb", "build/spares/spares.txt"]
 
 [[fault]]
 name = "slvt_swap"

@@ -4,6 +4,7 @@ VERIFY_OUT ?= $(BUILD)/verify
 VERIFY_TIMEOUT ?= 1800
 DB ?= $(BUILD)/spares/rime_acq.odb
 FLOORPLAN_DB ?= $(BUILD)/floorplan/rime_acq.odb
+SPARES_LIST ?= $(BUILD)/spares/spares.txt
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 NETLIST ?= $(BUILD)/synth/rime_acq.v
 DEF ?= $(BUILD)/spares/rime_acq.def
@@ -43,7 +44,8 @@ verify-xcheck:
 
 # floorplan targets, utilization among them, by the flow's own check
 verify-floorplan:
-	DB_IN=$(DB) FLOORPLAN_DB=$(FLOORPLAN_DB) timeout $(VERIFY_TIMEOUT) $(OPENROAD_RUN) flow/check_floorplan.tcl
+	DB_IN=$(DB) FLOORPLAN_DB=$(FLOORPLAN_DB) SPARES_LIST=$(SPARES_LIST) timeout $(VERIFY_TIMEOUT) \
+		$(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # placed utilization and SLVT share
 verify-cells:
