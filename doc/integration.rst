@@ -183,7 +183,7 @@ down to the cells. The static drop budget is 2% of the 0.7 V supply on each rail
 grid and the block together, because the two drops add. The chip's grid may therefore drop at
 most the remainder between its supply and the block's M9 pins, at the block's load.
 
-.. list-table:: Static IR drop, run 20
+.. list-table:: Static IR drop, run 23
    :header-rows: 1
    :widths: 16 42 42
 
@@ -191,17 +191,18 @@ most the remainder between its supply and the block's M9 pins, at the block's lo
      - block's drop
      - left to the chip's grid
    * - VDD
-     - 1.127% (7.9 mV)
-     - 0.873% (6.1 mV)
+     - 1.624% (11.4 mV)
+     - 0.376% (2.6 mV)
    * - VSS
-     - 1.057% (7.4 mV)
-     - 0.943% (6.6 mV)
+     - 1.182% (8.3 mV)
+     - 0.818% (5.7 mV)
    * - load
-     - 80.6 mW, 59.8 mW of it the SRAMs'
+     - 80.7 mW, 59.8 mW of it the SRAMs'
      -
 
 Most of the load is the SRAMs' estimated power, so the block's drop is an estimate too. The
-worst point is near the SRAM clock root in the middle of the core.
+worst VDD point is at the clock buffer of the combiner SRAM ``u_prev0`` on the east edge, and the
+worst VSS point at a lane group's code clock buffer in the middle of the core.
 
 
 Clocks
@@ -549,9 +550,8 @@ every port's setup, hold, clock-to-output and output-hold slack with flat timing
 netlist and SPEF, with ``scan_en`` free in ``shift`` on both sides. The tolerance is 10 ps, because
 the chip drives the clock into the view's lumped pin capacitance where flat timing drives the
 block's RC clock net. A port with a budget that no path reaches fails the check. The check passed
-on the ``func`` views of run 20, with largest differences of +7.6 ps (clock-to-output) at SS and
-+3.3 ps at FF. The ``shift`` views are not yet in views/ and will be committed with the next views
-of the final layout.
+on the views of run 23 in both modes, with largest differences of +8.1 ps (clock-to-output, ``func``)
+and +7.0 ps (``shift``) at SS, and +3.3 ps at FF.
 
 The views hold only what the ports see. They leave out every path inside the block (register to
 register, the SRAM paths, the crossings between the clocks and the reset synchronizers), which the
@@ -847,13 +847,13 @@ specification (section Verification, Open items).
 * Hold at the top usually reads a few ps worse than in the block alone. The specification's
   sign-off margins are +10 ps of hold at FF on every endpoint, SRAM inputs included, and +20 ps of
   setup at SS.
-* On the views of run 20 the abstract check read clock-to-output at SS up to 7.6 ps optimistic, so
-  the chip should keep about 8 ps of margin there.
+* On the views of run 23 the abstract check read clock-to-output at SS up to 8.1 ps optimistic, so
+  the chip should keep about 9 ps of margin there.
 * The Liberty views read the paths from ``rst_n`` and ``ring_rst_n`` optimistic by the insertion
   delay of their clock (see Timing abstract), so the chip should time those two ports flat or keep
   that much margin on their ``set_max_delay``.
 * A domain still acts at the first two clock edges after its reset port falls: a sample or ring
   byte taken there is handled as usual, and a report beat registered at the second edge is sent.
-* The kit's DRC deck is judged on a sample of windows in each run. Run 20 adds three other draws on
-  its final GDS, and run 15 three on the layout of run 13. The four draws of run 20 cover 147 of the
-  die's 338 windows, and the rest of the die is not checked.
+* The kit's DRC deck is judged on a sample of windows in each run. Run 23 ran the default draw
+  alone, 68 of the die's 338 windows, and the rest of its die is not checked. Other draws ran on
+  earlier layouts only (195 windows in all on run 22's, runs/22_drc_windows.txt).

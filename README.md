@@ -11,32 +11,33 @@ memory release (the 256x128 shape is not used).
 
 ## Targets and results
 
-The figures are from run 22, the whole run that built this layout, with its spare cells, from an
-empty build folder (runs/22_spares_closure.rst, runs/signoff.csv). Its sign-off command ended in
-`SIGNOFF FAIL` on the faults check alone, and the project's own spare-reach check failed, so the
+The figures are from run 23, the whole run that built this layout from an empty build folder, on
+the RTL with the status copy gated by CORE_READY and with the spare clusters in the bank channels
+(runs/23_status_copy_closure.rst, runs/signoff.csv). Its sign-off command ended in `SIGNOFF FAIL`
+on the die-area goal alone (and on the three pending rows that the run itself cleared), so the
 layout is not signed off (Status below).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 977.5 ps | setup slack +41.2 ps at SS, +310.1 ps at TT, +409.7 ps at FF, extracted, propagated clocks | run 22 | c98bbc0 |
-| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +19.1 ps at SS, +15.3 ps at TT, +14.0 ps at FF | run 22 | c98bbc0 |
-| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 22 | c98bbc0 |
-| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 43.5 ps worst slew; port skew 41.1 ps at most (limit 48.9) | run 22 | c98bbc0 |
-| size | about 50,000 cells, 14 SRAMs | 48,033 synthesized cells at LANES = 112, 14 SRAMs; 55,743 placed cells after the tree and repairs | run 22 | c98bbc0 |
-| spare cells | about 1% of the cells in clusters, reach of 55 µm (clk) and 20 µm (ring_clk) | 515 spares and 27 tie-offs in 27 clusters, 0.92% of the placed cells; they serve no function until a fix uses them; reach 62.2 µm on clk (**miss**), 15.6 µm on ring_clk | run 22 | c98bbc0 |
-| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 22 | c98bbc0 |
-| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 22 | c98bbc0 |
-| report latency | at most 200 cycles | 136 (bench, workload run) | run 22 | c98bbc0 |
-| outline | 2:1, 52% starting utilization | 255.42 x 127.71 um die (32,620 um2, aspect 2.00), 51.9% at floorplan, 57.9% final (58.1% with the spares) | run 22 | c98bbc0 |
-| SLVT share | at most 25% of cells | 6.83% (3,810 of 55,743 cells, spares apart) | run 22 | c98bbc0 |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 22 | c98bbc0 |
-| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 22 | c98bbc0 |
-| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 252.7 ps at SS, 242.7 ps at TT, 251.3 ps at FF | run 22 | c98bbc0 |
-| static IR drop | 2% per rail | VDD 1.121% (7.85 mV), VSS 1.051%, at 80.6 mW (59.8 mW of it the SRAMs' estimated power) | run 22 | c98bbc0 |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows, and seven other draws, seeds 41 to 47, 195 windows in all; 29,043 markers in 16 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 22 | c98bbc0 |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 8 of 30,014 compare points, which rest on 20,000 random cycles (the same in three more runs) | run 22 | c98bbc0 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 22 | c98bbc0 |
-| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 22 | c98bbc0 |
+| core clock | 977.5 ps | setup slack +46.1 ps at SS, +314.3 ps at TT, +408.0 ps at FF, extracted, propagated clocks | run 23 | 036660b |
+| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +28.4 ps at SS, +20.3 ps at TT, +10.2 ps at FF | run 23 | 036660b |
+| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 23 | 036660b |
+| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 41.9 ps worst slew; port skew 17.6 ps at most (limit 48.9) | run 23 | 036660b |
+| size | about 50,000 cells, 14 SRAMs | 47,928 synthesized cells at LANES = 112 (46,879 with buffers and ties aside), 14 SRAMs; 55,614 placed cells after the tree and repairs | run 23 | 036660b |
+| spare cells | about 1% of the cells in clusters, reach of 55 µm (clk) and 20 µm (ring_clk) | 572 spares and 30 tie-offs in 30 clusters, 1.03% of the placed cells; they serve no function until a fix uses them; reach 45.0 µm on clk, 11.9 µm on ring_clk | run 23 | 036660b |
+| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 23 | 036660b |
+| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 23 | 036660b |
+| report latency | at most 200 cycles | 136 (bench, workload run) | run 23 | 036660b |
+| outline | 2:1, 52% starting utilization, 255.42 x 127.71 µm die fixed at RTL freeze | **miss**: 254.88 x 127.44 µm die (32,482 µm², at least 32,500), sized from run 23's netlist; 52.1% at floorplan | run 23 | 036660b |
+| SLVT share | at most 25% of cells | 6.88% (3,826 of 55,614 cells, spares apart) | run 23 | 036660b |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 23 | 036660b |
+| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 23 | 036660b |
+| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 247.2 ps at SS, 214.4 ps at TT, 227.7 ps at FF | run 23 | 036660b |
+| static IR drop | 2% per rail | VDD 1.624% (11.4 mV), VSS 1.182%, at 80.7 mW (59.8 mW of it the SRAMs' estimated power) | run 23 | 036660b |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows; 28,947 markers in 17 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 23 | 036660b |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 10 of 30,014 compare points, which rest on 20,000 random cycles | run 23 | 036660b |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 23 | 036660b |
+| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 23 | 036660b |
 
 ## Building
 
@@ -66,8 +67,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases/ from the model |
 
 Stages rerun when the content of their inputs changes, so a build folder can be reused. Every
-result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`, which took
-4 hours 5 minutes on a 15-core machine in run 20.
+result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`. In run 23 on a
+15-core machine the layout and views took 3 hours, the sign-off command 52 minutes and `make
+verify` about 20 minutes.
 
 The documents are in doc/: the specification, the interface seen at the ports and registers, the
 review table of the plan and the notes for chip integration, which also describe the hand-off
@@ -75,24 +77,33 @@ views. runs/ has the table of runs and a record of each run that decided somethi
 
 ## Status
 
-Not signed off. The layout carries 27 clusters of spare cells for metal-only fixes
-(doc/specification.rst, Spare cells). Run 22 built it from an empty build folder with `make
-signoff SIGNOFF_FLAGS=--record` and ended in `SIGNOFF FAIL rime_acq (not signed off): 29 passed;
-failed: faults; not applicable: frozen, antenna, levels, record`. Every timing, layout and logic
-check passed with the specification's margins. The misses are the project's own: on the final
-layout an SRAM clock buffer in the west channels lies 62.2 µm from the nearest clk cluster,
-against 55 µm, so `make verify-floorplan` fails and three faults that use it cannot be judged,
-and the build of the `slvt_swap` fault stopped on the do-not-touch spares (fixed since). Both
-stand in signoff/pending. The rest of `make verify` passed. The RTL is frozen at commit e01b093,
-and a later change to rtl/ needs a reason from a report, a review or a failing test.
+Not signed off. Run 23 built the layout from an empty build folder with `make signoff
+SIGNOFF_FLAGS=--record` and ended in `SIGNOFF FAIL rime_acq (not signed off): 28 passed; failed:
+goals, faults; not applicable: frozen, antenna, levels, record`. Every timing, layout and logic
+check passed, and every fault was caught. The goals check failed on the die area: the floorplan
+sized the core from run 23's netlist, whose cells take less area than those of RTL freeze, and
+gave a die of 254.88 x 127.44 µm (32,482 µm²) against the specification's outline of 255.42 x 127.71 µm
+(at least 32,500 µm²). The floorplan now keeps the frozen outline and its check holds the die to
+it, but no layout has been built at that commit yet, so the miss stands in signoff/pending. The
+faults check failed only on its three pending rows, which run 23 cleared (the faults were caught),
+and which are gone.`make verify` on the same database passed but for
+the floorplan check's new outline item, which fails on this die for the same cause (scan shift
+through the 17 chains, the four-state reset run, utilization and SLVT share, the withdrawn shape,
+pass cycles, the bench with its probes, the abstract check and the proof of the shift reset
+exceptions all pass).
+
+The RTL is frozen at commit e01b093 but for one mend, commit b13d8f3: the ring side's status copy
+is gated by the synchronized `core_ready`, so that a STATUS or SNAP_START read that shows
+CORE_READY = 0 shows every field of the core as 0 (the Rime-ACQ interface, section Resets). The
+bench's `reset_copy_*` runs fail without it.
 
 Run 20, the layout without spares, was signed off (`SIGNOFF PASS rime_acq: 30 passed`) but not
 released. Release 1.0 (run 18, tag v1.0) holds the earlier layout of runs 13 and 14. Revision 1
-(STATUS.DONE and ID.REVISION), to be made as a metal-only ECO on the spare cells, stands as a
-patch in eco/ with its own bench and sign-off configuration (signoff/rime_acq_done.toml). The open
-items and known weaknesses are listed in the integration notes (section Open items), and those of
-verification, with the mutants that the bench does not catch, in the specification (section
-Verification).
+(STATUS.DONE and ID.REVISION) stands in eco/ as a patch, its bench and a metal-only ECO on the
+spare cells, made for run 22's layout. Those scripts run at commit 2df1002, whose Makefile
+includes them, and are outside the build and CI of later commits. The open items and known
+weaknesses are listed in the integration notes (section Open items), and those of verification,
+with the mutants that the bench does not catch, in the specification (section Verification).
 
 ## Release 1.0
 
