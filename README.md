@@ -81,16 +81,15 @@ Not signed off. Run 23 built the layout from an empty build folder with `make si
 SIGNOFF_FLAGS=--record` and ended in `SIGNOFF FAIL rime_acq (not signed off): 28 passed; failed:
 goals, faults; not applicable: frozen, antenna, levels, record`. Every timing, layout and logic
 check passed, and every fault was caught. The goals check failed on the die area: the floorplan
-sized the core from run 23's netlist, whose cells take less area than those of RTL freeze, and
-gave a die of 254.88 x 127.44 µm (32,482 µm²) against the specification's outline of 255.42 x 127.71 µm
-(at least 32,500 µm²). The floorplan now keeps the frozen outline and its check holds the die to
-it, but no layout has been built at that commit yet, so the miss stands in signoff/pending. The
-faults check failed only on its three pending rows, which run 23 cleared (the faults were caught),
-and which are gone.`make verify` on the same database passed but for
-the floorplan check's new outline item, which fails on this die for the same cause (scan shift
-through the 17 chains, the four-state reset run, utilization and SLVT share, the withdrawn shape,
-pass cycles, the bench with its probes, the abstract check and the proof of the shift reset
-exceptions all pass).
+sized the core from run 23's netlist, whose cells take less area than those of RTL freeze, and gave
+a die of 254.88 x 127.44 µm (32,482 µm²) against the specification's outline of 255.42 x 127.71 µm
+(at least 32,500 µm²). The floorplan now keeps the frozen outline and its check holds the die to it,
+but no layout has been built at that commit yet, so the miss stands in signoff/pending. The faults
+check failed only on its three pending rows, which run 23 cleared (the faults were caught), and
+which are gone. `make verify` on the same database passed but for the floorplan check's new outline
+item, which fails on this die for the same cause (scan shift through the 17 chains, the four-state
+reset run, utilization and SLVT share, the withdrawn shape, pass cycles, the bench with its probes,
+the abstract check and the proof of the shift reset exceptions all pass).
 
 The RTL is frozen at commit e01b093 but for one mend, commit b13d8f3: the ring side's status copy
 is gated by the synchronized `core_ready`, so that a STATUS or SNAP_START read that shows
@@ -117,7 +116,7 @@ with the mutants that the bench does not catch, in the specification (section Ve
 
 The release run was made without `--record`, so the `record` check held it to the figures that
 run 14 had committed in runs/signoff.csv, and `rebuilt` held its views to views/, both as they
-stand at the tag. Since run 20 both hold the figures and views of the incremental-ECO layout,
+stand at the tag. On later commits both hold the figures and views of the latest layout (run 23),
 which is not released. The build folder and build/release/ are not committed; `make signoff`
 and `make release` at the tag rebuild them (5 hours 12 minutes on a 15-core machine in run 18,
 runs/18_release.rst).
