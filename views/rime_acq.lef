@@ -9,13 +9,13 @@ END UNITS
 MACRO rime_acq
   FOREIGN rime_acq 0 0 ;
   CLASS BLOCK ;
-  SIZE 254.88 BY 127.44 ;
+  SIZE 255.42 BY 127.71 ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT  224.64 127.356 224.664 127.44 ;
+        RECT  225.216 127.626 225.24 127.71 ;
     END
   END clk
   PIN ring_clk
@@ -23,7 +23,7 @@ MACRO rime_acq
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT  195.264 127.356 195.288 127.44 ;
+        RECT  197.568 127.626 197.592 127.71 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -31,7 +31,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  191.808 127.356 191.832 127.44 ;
+        RECT  192.96 127.626 192.984 127.71 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -39,7 +39,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.384 127.356 192.408 127.44 ;
+        RECT  192.672 127.626 192.696 127.71 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -47,7 +47,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.096 127.356 192.12 127.44 ;
+        RECT  192.384 127.626 192.408 127.71 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -55,7 +55,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  191.52 127.356 191.544 127.44 ;
+        RECT  192.096 127.626 192.12 127.71 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -63,7 +63,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.656 127.356 190.68 127.44 ;
+        RECT  190.656 127.626 190.68 127.71 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -71,7 +71,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.08 127.356 190.104 127.44 ;
+        RECT  190.368 127.626 190.392 127.71 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -79,7 +79,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.368 127.356 190.392 127.44 ;
+        RECT  190.08 127.626 190.104 127.71 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -87,7 +87,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  191.232 127.356 191.256 127.44 ;
+        RECT  191.232 127.626 191.256 127.71 ;
     END
   END ring_in_data[7]
   PIN ring_in_valid
@@ -95,7 +95,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.944 127.356 190.968 127.44 ;
+        RECT  190.944 127.626 190.968 127.71 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -103,7 +103,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.552 127.356 195.576 127.44 ;
+        RECT  195.84 127.626 195.864 127.71 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -111,7 +111,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.992 127.356 197.016 127.44 ;
+        RECT  198.144 127.626 198.168 127.71 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -119,7 +119,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.704 127.356 196.728 127.44 ;
+        RECT  196.416 127.626 196.44 127.71 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -127,7 +127,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.28 127.356 197.304 127.44 ;
+        RECT  196.704 127.626 196.728 127.71 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -135,7 +135,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.144 127.356 198.168 127.44 ;
+        RECT  191.808 127.626 191.832 127.71 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -143,7 +143,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.856 127.356 197.88 127.44 ;
+        RECT  191.52 127.626 191.544 127.71 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -151,7 +151,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.128 127.356 196.152 127.44 ;
+        RECT  197.28 127.626 197.304 127.71 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -159,7 +159,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.84 127.356 195.864 127.44 ;
+        RECT  197.856 127.626 197.88 127.71 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -167,7 +167,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.416 127.356 196.44 127.44 ;
+        RECT  196.992 127.626 197.016 127.71 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -175,7 +175,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.568 127.356 197.592 127.44 ;
+        RECT  196.128 127.626 196.152 127.71 ;
     END
   END ring_rst_n
   PIN rpt_bin[0]
@@ -183,7 +183,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 90.144 254.88 90.168 ;
+        RECT  255.336 90.144 255.42 90.168 ;
     END
   END rpt_bin[0]
   PIN rpt_bin[1]
@@ -191,7 +191,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 99.936 254.88 99.96 ;
+        RECT  255.336 98.784 255.42 98.808 ;
     END
   END rpt_bin[1]
   PIN rpt_bin[2]
@@ -199,7 +199,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 101.664 254.88 101.688 ;
+        RECT  255.336 101.664 255.42 101.688 ;
     END
   END rpt_bin[2]
   PIN rpt_bin[3]
@@ -207,7 +207,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 101.088 254.88 101.112 ;
+        RECT  255.336 100.512 255.42 100.536 ;
     END
   END rpt_bin[3]
   PIN rpt_bin[4]
@@ -215,7 +215,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 99.072 254.88 99.096 ;
+        RECT  255.336 99.072 255.42 99.096 ;
     END
   END rpt_bin[4]
   PIN rpt_bin[5]
@@ -223,7 +223,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 101.376 254.88 101.4 ;
+        RECT  255.336 101.376 255.42 101.4 ;
     END
   END rpt_bin[5]
   PIN rpt_bin[6]
@@ -231,7 +231,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 100.512 254.88 100.536 ;
+        RECT  255.336 100.224 255.42 100.248 ;
     END
   END rpt_bin[6]
   PIN rpt_bin[7]
@@ -239,7 +239,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 100.224 254.88 100.248 ;
+        RECT  255.336 100.8 255.42 100.824 ;
     END
   END rpt_bin[7]
   PIN rpt_delay[0]
@@ -247,7 +247,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 88.128 254.88 88.152 ;
+        RECT  255.336 88.416 255.42 88.44 ;
     END
   END rpt_delay[0]
   PIN rpt_delay[10]
@@ -255,7 +255,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 99.36 254.88 99.384 ;
+        RECT  255.336 99.936 255.42 99.96 ;
     END
   END rpt_delay[10]
   PIN rpt_delay[11]
@@ -263,7 +263,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 98.496 254.88 98.52 ;
+        RECT  255.336 99.36 255.42 99.384 ;
     END
   END rpt_delay[11]
   PIN rpt_delay[12]
@@ -271,7 +271,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 92.736 254.88 92.76 ;
+        RECT  255.336 94.176 255.42 94.2 ;
     END
   END rpt_delay[12]
   PIN rpt_delay[13]
@@ -279,7 +279,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 89.568 254.88 89.592 ;
+        RECT  255.336 91.008 255.42 91.032 ;
     END
   END rpt_delay[13]
   PIN rpt_delay[14]
@@ -287,7 +287,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 88.992 254.88 89.016 ;
+        RECT  255.336 89.568 255.42 89.592 ;
     END
   END rpt_delay[14]
   PIN rpt_delay[1]
@@ -295,7 +295,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 89.28 254.88 89.304 ;
+        RECT  255.336 88.704 255.42 88.728 ;
     END
   END rpt_delay[1]
   PIN rpt_delay[2]
@@ -303,7 +303,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 84.672 254.88 84.696 ;
+        RECT  255.336 84.96 255.42 84.984 ;
     END
   END rpt_delay[2]
   PIN rpt_delay[3]
@@ -311,7 +311,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 82.368 254.88 82.392 ;
+        RECT  255.336 82.368 255.42 82.392 ;
     END
   END rpt_delay[3]
   PIN rpt_delay[4]
@@ -319,7 +319,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 81.504 254.88 81.528 ;
+        RECT  255.336 83.232 255.42 83.256 ;
     END
   END rpt_delay[4]
   PIN rpt_delay[5]
@@ -327,7 +327,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 83.52 254.88 83.544 ;
+        RECT  255.336 81.792 255.42 81.816 ;
     END
   END rpt_delay[5]
   PIN rpt_delay[6]
@@ -335,7 +335,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 86.688 254.88 86.712 ;
+        RECT  255.336 86.976 255.42 87 ;
     END
   END rpt_delay[6]
   PIN rpt_delay[7]
@@ -343,7 +343,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 87.84 254.88 87.864 ;
+        RECT  255.336 89.856 255.42 89.88 ;
     END
   END rpt_delay[7]
   PIN rpt_delay[8]
@@ -351,7 +351,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 100.8 254.88 100.824 ;
+        RECT  255.336 101.088 255.42 101.112 ;
     END
   END rpt_delay[8]
   PIN rpt_delay[9]
@@ -359,7 +359,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 99.648 254.88 99.672 ;
+        RECT  255.336 99.648 255.42 99.672 ;
     END
   END rpt_delay[9]
   PIN rpt_last
@@ -367,7 +367,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 80.64 254.88 80.664 ;
+        RECT  255.336 81.504 255.42 81.528 ;
     END
   END rpt_last
   PIN rpt_metric[0]
@@ -375,7 +375,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 98.784 254.88 98.808 ;
+        RECT  255.336 98.496 255.42 98.52 ;
     END
   END rpt_metric[0]
   PIN rpt_metric[10]
@@ -383,7 +383,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 95.328 254.88 95.352 ;
+        RECT  255.336 93.888 255.42 93.912 ;
     END
   END rpt_metric[10]
   PIN rpt_metric[11]
@@ -391,7 +391,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 94.176 254.88 94.2 ;
+        RECT  255.336 93.6 255.42 93.624 ;
     END
   END rpt_metric[11]
   PIN rpt_metric[12]
@@ -399,7 +399,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 91.872 254.88 91.896 ;
+        RECT  255.336 92.16 255.42 92.184 ;
     END
   END rpt_metric[12]
   PIN rpt_metric[13]
@@ -407,7 +407,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 87.264 254.88 87.288 ;
+        RECT  255.336 87.552 255.42 87.576 ;
     END
   END rpt_metric[13]
   PIN rpt_metric[14]
@@ -415,7 +415,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 86.976 254.88 87 ;
+        RECT  255.336 87.264 255.42 87.288 ;
     END
   END rpt_metric[14]
   PIN rpt_metric[15]
@@ -423,7 +423,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 86.4 254.88 86.424 ;
+        RECT  255.336 86.112 255.42 86.136 ;
     END
   END rpt_metric[15]
   PIN rpt_metric[16]
@@ -431,7 +431,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 86.112 254.88 86.136 ;
+        RECT  255.336 86.4 255.42 86.424 ;
     END
   END rpt_metric[16]
   PIN rpt_metric[17]
@@ -439,7 +439,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 84.96 254.88 84.984 ;
+        RECT  255.336 84.384 255.42 84.408 ;
     END
   END rpt_metric[17]
   PIN rpt_metric[18]
@@ -447,7 +447,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 83.808 254.88 83.832 ;
+        RECT  255.336 83.808 255.42 83.832 ;
     END
   END rpt_metric[18]
   PIN rpt_metric[19]
@@ -455,7 +455,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 82.08 254.88 82.104 ;
+        RECT  255.336 82.656 255.42 82.68 ;
     END
   END rpt_metric[19]
   PIN rpt_metric[1]
@@ -463,7 +463,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 98.208 254.88 98.232 ;
+        RECT  255.336 97.632 255.42 97.656 ;
     END
   END rpt_metric[1]
   PIN rpt_metric[20]
@@ -471,7 +471,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 84.096 254.88 84.12 ;
+        RECT  255.336 84.096 255.42 84.12 ;
     END
   END rpt_metric[20]
   PIN rpt_metric[21]
@@ -479,7 +479,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 84.384 254.88 84.408 ;
+        RECT  255.336 80.352 255.42 80.376 ;
     END
   END rpt_metric[21]
   PIN rpt_metric[22]
@@ -487,7 +487,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 81.216 254.88 81.24 ;
+        RECT  255.336 80.928 255.42 80.952 ;
     END
   END rpt_metric[22]
   PIN rpt_metric[23]
@@ -495,7 +495,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 83.232 254.88 83.256 ;
+        RECT  255.336 83.52 255.42 83.544 ;
     END
   END rpt_metric[23]
   PIN rpt_metric[24]
@@ -503,7 +503,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 79.776 254.88 79.8 ;
+        RECT  255.336 79.776 255.42 79.8 ;
     END
   END rpt_metric[24]
   PIN rpt_metric[25]
@@ -511,7 +511,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 88.416 254.88 88.44 ;
+        RECT  255.336 88.128 255.42 88.152 ;
     END
   END rpt_metric[25]
   PIN rpt_metric[26]
@@ -519,7 +519,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 88.704 254.88 88.728 ;
+        RECT  255.336 87.84 255.42 87.864 ;
     END
   END rpt_metric[26]
   PIN rpt_metric[27]
@@ -527,7 +527,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 82.656 254.88 82.68 ;
+        RECT  255.336 81.216 255.42 81.24 ;
     END
   END rpt_metric[27]
   PIN rpt_metric[28]
@@ -535,7 +535,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 82.944 254.88 82.968 ;
+        RECT  255.336 84.672 255.42 84.696 ;
     END
   END rpt_metric[28]
   PIN rpt_metric[29]
@@ -543,7 +543,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 81.792 254.88 81.816 ;
+        RECT  255.336 82.08 255.42 82.104 ;
     END
   END rpt_metric[29]
   PIN rpt_metric[2]
@@ -551,7 +551,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 97.92 254.88 97.944 ;
+        RECT  255.336 98.208 255.42 98.232 ;
     END
   END rpt_metric[2]
   PIN rpt_metric[30]
@@ -559,7 +559,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 80.928 254.88 80.952 ;
+        RECT  255.336 82.944 255.42 82.968 ;
     END
   END rpt_metric[30]
   PIN rpt_metric[31]
@@ -567,7 +567,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 87.552 254.88 87.576 ;
+        RECT  255.336 88.992 255.42 89.016 ;
     END
   END rpt_metric[31]
   PIN rpt_metric[3]
@@ -575,7 +575,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 97.632 254.88 97.656 ;
+        RECT  255.336 97.344 255.42 97.368 ;
     END
   END rpt_metric[3]
   PIN rpt_metric[4]
@@ -583,7 +583,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 97.056 254.88 97.08 ;
+        RECT  255.336 97.92 255.42 97.944 ;
     END
   END rpt_metric[4]
   PIN rpt_metric[5]
@@ -591,7 +591,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 97.344 254.88 97.368 ;
+        RECT  255.336 97.056 255.42 97.08 ;
     END
   END rpt_metric[5]
   PIN rpt_metric[6]
@@ -599,7 +599,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 96.192 254.88 96.216 ;
+        RECT  255.336 96.48 255.42 96.504 ;
     END
   END rpt_metric[6]
   PIN rpt_metric[7]
@@ -607,7 +607,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 95.904 254.88 95.928 ;
+        RECT  255.336 95.904 255.42 95.928 ;
     END
   END rpt_metric[7]
   PIN rpt_metric[8]
@@ -615,7 +615,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 95.616 254.88 95.64 ;
+        RECT  255.336 95.616 255.42 95.64 ;
     END
   END rpt_metric[8]
   PIN rpt_metric[9]
@@ -623,7 +623,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 94.464 254.88 94.488 ;
+        RECT  255.336 94.464 255.42 94.488 ;
     END
   END rpt_metric[9]
   PIN rpt_rank[0]
@@ -631,7 +631,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 80.352 254.88 80.376 ;
+        RECT  255.336 80.064 255.42 80.088 ;
     END
   END rpt_rank[0]
   PIN rpt_rank[1]
@@ -639,7 +639,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 80.064 254.88 80.088 ;
+        RECT  255.336 80.64 255.42 80.664 ;
     END
   END rpt_rank[1]
   PIN rpt_tag[0]
@@ -647,7 +647,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 121.248 254.88 121.272 ;
+        RECT  255.336 105.408 255.42 105.432 ;
     END
   END rpt_tag[0]
   PIN rpt_tag[1]
@@ -655,7 +655,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 122.976 254.88 123 ;
+        RECT  255.336 106.56 255.42 106.584 ;
     END
   END rpt_tag[1]
   PIN rpt_tag[2]
@@ -663,7 +663,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 122.688 254.88 122.712 ;
+        RECT  255.336 114.048 255.42 114.072 ;
     END
   END rpt_tag[2]
   PIN rpt_tag[3]
@@ -671,7 +671,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 122.112 254.88 122.136 ;
+        RECT  255.336 119.232 255.42 119.256 ;
     END
   END rpt_tag[3]
   PIN rpt_tag[4]
@@ -679,7 +679,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 121.824 254.88 121.848 ;
+        RECT  255.336 119.808 255.42 119.832 ;
     END
   END rpt_tag[4]
   PIN rpt_tag[5]
@@ -687,7 +687,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 121.536 254.88 121.56 ;
+        RECT  255.336 120.384 255.42 120.408 ;
     END
   END rpt_tag[5]
   PIN rpt_tag[6]
@@ -695,7 +695,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 123.264 254.88 123.288 ;
+        RECT  255.336 119.52 255.42 119.544 ;
     END
   END rpt_tag[6]
   PIN rpt_tag[7]
@@ -703,7 +703,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 122.4 254.88 122.424 ;
+        RECT  255.336 120.096 255.42 120.12 ;
     END
   END rpt_tag[7]
   PIN rpt_valid
@@ -711,7 +711,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  254.796 89.856 254.88 89.88 ;
+        RECT  255.336 89.28 255.42 89.304 ;
     END
   END rpt_valid
   PIN rst_n
@@ -719,7 +719,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.432 127.356 198.456 127.44 ;
+        RECT  188.64 127.626 188.664 127.71 ;
     END
   END rst_n
   PIN scan_en
@@ -727,7 +727,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.664 0 137.688 0.084 ;
+        RECT  183.456 0 183.48 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1079,7 +1079,7 @@ MACRO rime_acq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.144 0 198.168 0.084 ;
+        RECT  195.84 0 195.864 0.084 ;
     END
   END test_mode
   PIN VSS
@@ -1102,29 +1102,29 @@ MACRO rime_acq
     END
     PORT
       LAYER M9 ;
-        RECT  244.12 2.151 245.72 125.289 ;
-        RECT  233.32 2.151 234.92 125.289 ;
-        RECT  222.52 2.151 224.12 125.289 ;
-        RECT  211.72 2.151 213.32 125.289 ;
-        RECT  200.92 2.151 202.52 125.289 ;
-        RECT  190.12 2.151 191.72 125.289 ;
-        RECT  179.32 2.151 180.92 125.289 ;
-        RECT  168.52 2.151 170.12 125.289 ;
-        RECT  157.72 2.151 159.32 125.289 ;
-        RECT  146.92 2.151 148.52 125.289 ;
-        RECT  136.12 2.151 137.72 125.289 ;
-        RECT  125.32 2.151 126.92 125.289 ;
-        RECT  114.52 2.151 116.12 125.289 ;
-        RECT  103.72 2.151 105.32 125.289 ;
-        RECT  92.92 2.151 94.52 125.289 ;
-        RECT  82.12 2.151 83.72 125.289 ;
-        RECT  71.32 2.151 72.92 125.289 ;
-        RECT  60.52 2.151 62.12 125.289 ;
-        RECT  49.72 2.151 51.32 125.289 ;
-        RECT  38.92 2.151 40.52 125.289 ;
-        RECT  28.12 2.151 29.72 125.289 ;
-        RECT  17.32 2.151 18.92 125.289 ;
-        RECT  6.52 2.151 8.12 125.289 ;
+        RECT  244.12 2.151 245.72 125.559 ;
+        RECT  233.32 2.151 234.92 125.559 ;
+        RECT  222.52 2.151 224.12 125.559 ;
+        RECT  211.72 2.151 213.32 125.559 ;
+        RECT  200.92 2.151 202.52 125.559 ;
+        RECT  190.12 2.151 191.72 125.559 ;
+        RECT  179.32 2.151 180.92 125.559 ;
+        RECT  168.52 2.151 170.12 125.559 ;
+        RECT  157.72 2.151 159.32 125.559 ;
+        RECT  146.92 2.151 148.52 125.559 ;
+        RECT  136.12 2.151 137.72 125.559 ;
+        RECT  125.32 2.151 126.92 125.559 ;
+        RECT  114.52 2.151 116.12 125.559 ;
+        RECT  103.72 2.151 105.32 125.559 ;
+        RECT  92.92 2.151 94.52 125.559 ;
+        RECT  82.12 2.151 83.72 125.559 ;
+        RECT  71.32 2.151 72.92 125.559 ;
+        RECT  60.52 2.151 62.12 125.559 ;
+        RECT  49.72 2.151 51.32 125.559 ;
+        RECT  38.92 2.151 40.52 125.559 ;
+        RECT  28.12 2.151 29.72 125.559 ;
+        RECT  17.32 2.151 18.92 125.559 ;
+        RECT  6.52 2.151 8.12 125.559 ;
     END
   END VSS
   PIN VDD
@@ -1146,46 +1146,46 @@ MACRO rime_acq
     END
     PORT
       LAYER M9 ;
-        RECT  246.12 2.151 247.72 125.289 ;
-        RECT  235.32 2.151 236.92 125.289 ;
-        RECT  224.52 2.151 226.12 125.289 ;
-        RECT  213.72 2.151 215.32 125.289 ;
-        RECT  202.92 2.151 204.52 125.289 ;
-        RECT  192.12 2.151 193.72 125.289 ;
-        RECT  181.32 2.151 182.92 125.289 ;
-        RECT  170.52 2.151 172.12 125.289 ;
-        RECT  159.72 2.151 161.32 125.289 ;
-        RECT  148.92 2.151 150.52 125.289 ;
-        RECT  138.12 2.151 139.72 125.289 ;
-        RECT  127.32 2.151 128.92 125.289 ;
-        RECT  116.52 2.151 118.12 125.289 ;
-        RECT  105.72 2.151 107.32 125.289 ;
-        RECT  94.92 2.151 96.52 125.289 ;
-        RECT  84.12 2.151 85.72 125.289 ;
-        RECT  73.32 2.151 74.92 125.289 ;
-        RECT  62.52 2.151 64.12 125.289 ;
-        RECT  51.72 2.151 53.32 125.289 ;
-        RECT  40.92 2.151 42.52 125.289 ;
-        RECT  30.12 2.151 31.72 125.289 ;
-        RECT  19.32 2.151 20.92 125.289 ;
-        RECT  8.52 2.151 10.12 125.289 ;
+        RECT  246.12 2.151 247.72 125.559 ;
+        RECT  235.32 2.151 236.92 125.559 ;
+        RECT  224.52 2.151 226.12 125.559 ;
+        RECT  213.72 2.151 215.32 125.559 ;
+        RECT  202.92 2.151 204.52 125.559 ;
+        RECT  192.12 2.151 193.72 125.559 ;
+        RECT  181.32 2.151 182.92 125.559 ;
+        RECT  170.52 2.151 172.12 125.559 ;
+        RECT  159.72 2.151 161.32 125.559 ;
+        RECT  148.92 2.151 150.52 125.559 ;
+        RECT  138.12 2.151 139.72 125.559 ;
+        RECT  127.32 2.151 128.92 125.559 ;
+        RECT  116.52 2.151 118.12 125.559 ;
+        RECT  105.72 2.151 107.32 125.559 ;
+        RECT  94.92 2.151 96.52 125.559 ;
+        RECT  84.12 2.151 85.72 125.559 ;
+        RECT  73.32 2.151 74.92 125.559 ;
+        RECT  62.52 2.151 64.12 125.559 ;
+        RECT  51.72 2.151 53.32 125.559 ;
+        RECT  40.92 2.151 42.52 125.559 ;
+        RECT  30.12 2.151 31.72 125.559 ;
+        RECT  19.32 2.151 20.92 125.559 ;
+        RECT  8.52 2.151 10.12 125.559 ;
     END
   END VDD
   OBS
     LAYER M1 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M2 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M3 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M4 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M5 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M6 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
     LAYER M7 ;
-     RECT  0 0 254.88 127.44 ;
+     RECT  0 0 255.42 127.71 ;
   END
 END rime_acq
 END LIBRARY
