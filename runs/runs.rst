@@ -31,16 +31,19 @@ area, which includes the tree and hold buffers from the clock tree on.
 21  clock-tree spacing after the ECO   c98bbc0  n/a (run 22)    n/a    n/a  n/a    n/a       2 places on M4 (own check)  n/a
 22  closure with spare cells           c98bbc0  sign-off        +41.2  0    +14.0  0         0; deck sample passes       8,664
 23  status copy mend, channel spares   036660b  sign-off        +46.1  0    +10.2  0         0; deck sample passes       8,651
+24  frozen outline, whole run          1f963b0  sign-off        +35.4  0    +14.0  0         0; deck sample passes       8,640
 ==  ==================================  =======  ==============  =====  ===  =====  ========  ==========================  ==========
 
-The records are 01_first_synthesis.rst to 23_status_copy_closure.rst, one for each row. Rows 08,
+The records are 01_first_synthesis.rst to 24_frozen_outline_signoff.rst, one for each row. Rows 08,
 09, 12, 13 and 19 give the flow's own timing (one extraction for every corner); rows 10, 14, 18 and
 20 give the sign-off command's. Row 19's figures are those of its third probe, whose layout was not
 adopted then; run 20's ECO, now the flow's default, drew the same wires, net for net. Row 20 ran
 from an empty build folder on ae971fe, and its sign-off command on 8d63fb8, which adds only the
-views. runs/layout.png is the final block of run 23 (signal layers M2 to M7), and runs/signoff.csv
-holds the figures that run 23 recorded. Row 22 ended in SIGNOFF FAIL on the faults check and
+views. runs/layout.png is the final block of run 24 (signal layers M2 to M7), and runs/signoff.csv
+holds the figures that run 24 recorded. Row 22 ended in SIGNOFF FAIL on the faults check and
 its own spare-reach check (runs/22_spares_closure.rst), and its area leaves out the 542 spare cells
 and tie-offs (67.7 µm²). Row 23 ended in SIGNOFF FAIL on the die-area goal, since its floorplan was
 sized from its own netlist, and its area leaves out the 602 spare cells and tie-offs (75.1 µm²).
-Row 21's check ran on run 22's final DEF.
+Row 21's check ran on run 22's final DEF. Row 24 ran from an empty build folder on 2feff49 and its
+sign-off command on 1f963b0, which adds only the views and the empty pending list. Its area leaves
+out the 622 spare cells and tie-offs (77.6 µm²).

@@ -11,33 +11,32 @@ memory release (the 256x128 shape is not used).
 
 ## Targets and results
 
-The figures are from run 23, the whole run that built this layout from an empty build folder, on
-the RTL with the status copy gated by CORE_READY and with the spare clusters in the bank channels
-(runs/23_status_copy_closure.rst, runs/signoff.csv). Its sign-off command ended in `SIGNOFF FAIL`
-on the die-area goal alone (and on the three pending rows that the run itself cleared), so the
-layout is not signed off (Status below).
+The figures are from run 24, the whole run that built this layout from an empty build folder at
+the frozen outline, on the RTL with the status copy gated by CORE_READY
+(runs/24_frozen_outline_signoff.rst, runs/signoff.csv). Its sign-off command ended in `SIGNOFF PASS
+rime_acq: 30 passed`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 977.5 ps | setup slack +46.1 ps at SS, +314.3 ps at TT, +408.0 ps at FF, extracted, propagated clocks | run 23 | 036660b |
-| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +28.4 ps at SS, +20.3 ps at TT, +10.2 ps at FF | run 23 | 036660b |
-| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 23 | 036660b |
-| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 41.9 ps worst slew; port skew 17.6 ps at most (limit 48.9) | run 23 | 036660b |
-| size | about 50,000 cells, 14 SRAMs | 47,928 synthesized cells at LANES = 112 (46,879 with buffers and ties aside), 14 SRAMs; 55,614 placed cells after the tree and repairs | run 23 | 036660b |
-| spare cells | about 1% of the cells in clusters, reach of 55 µm (clk) and 20 µm (ring_clk) | 572 spares and 30 tie-offs in 30 clusters, 1.03% of the placed cells; they serve no function until a fix uses them; reach 45.0 µm on clk, 11.9 µm on ring_clk | run 23 | 036660b |
-| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 23 | 036660b |
-| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 23 | 036660b |
-| report latency | at most 200 cycles | 136 (bench, workload run) | run 23 | 036660b |
-| outline | 2:1, 52% starting utilization, 255.42 x 127.71 µm die fixed at RTL freeze | **miss**: 254.88 x 127.44 µm die (32,482 µm², at least 32,500), sized from run 23's netlist; 52.1% at floorplan | run 23 | 036660b |
-| SLVT share | at most 25% of cells | 6.88% (3,826 of 55,614 cells, spares apart) | run 23 | 036660b |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 23 | 036660b |
-| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 23 | 036660b |
-| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 247.2 ps at SS, 214.4 ps at TT, 227.7 ps at FF | run 23 | 036660b |
-| static IR drop | 2% per rail | VDD 1.624% (11.4 mV), VSS 1.182%, at 80.7 mW (59.8 mW of it the SRAMs' estimated power) | run 23 | 036660b |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows; 28,947 markers in 17 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 23 | 036660b |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 10 of 30,014 compare points, which rest on 20,000 random cycles | run 23 | 036660b |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 23 | 036660b |
-| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 23 | 036660b |
+| core clock | 977.5 ps | setup slack +35.4 ps at SS, +309.2 ps at TT, +402.4 ps at FF, extracted, propagated clocks | run 24 | 1f963b0 |
+| hold | SS and FF, 8 ps uncertainty, SRAM inputs included; the specification's margin is +10 ps at FF | +27.3 ps at SS, +18.9 ps at TT, +14.0 ps at FF | run 24 | 1f963b0 |
+| register ring clock | 20 ns, asynchronous | crossings pass; every crossing bounded by set_max_delay | run 24 | 1f963b0 |
+| clock tree | register clock-pin slew at most 60 ps (TT), port skew | 45.4 ps worst slew; port skew 24.8 ps at most (limit 48.9) | run 24 | 1f963b0 |
+| size | about 50,000 cells, 14 SRAMs | 47,928 synthesized cells at LANES = 112 (46,879 with buffers and ties aside), 14 SRAMs; 55,481 placed cells after the tree and repairs | run 24 | 1f963b0 |
+| spare cells | about 1% of the cells in clusters, reach of 55 µm (clk) and 20 µm (ring_clk) | 591 spares and 31 tie-offs in 31 clusters, 1.07% of the placed cells; they serve no function until a fix uses them; reach 44.9 µm on clk, 12.0 µm on ring_clk | run 24 | 1f963b0 |
+| withdrawn 256x128 | none in netlist, DEF or GDS | none (`make verify`, verify-withdrawn) | run 24 | 1f963b0 |
+| pass cycles | equal to the model's (20,480) | 20,480 (bench, workload run) | run 24 | 1f963b0 |
+| report latency | at most 200 cycles | 136 (bench, workload run) | run 24 | 1f963b0 |
+| outline | 2:1, 52% starting utilization, 255.42 x 127.71 µm die fixed at RTL freeze | 255.42 x 127.71 µm die (32,620 µm²), 2.000:1; 51.88% at floorplan | run 24 | 1f963b0 |
+| SLVT share | at most 25% of cells | 6.87% (3,811 of 55,481 cells, spares apart) | run 24 | 1f963b0 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, grid on M1, M2 and M5 to M9 | run 24 | 1f963b0 |
+| routing | no overflow, no router violation | no overflow; 0 router violations; 0 opens, shorts or rule violations | run 24 | 1f963b0 |
+| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 284.0 ps at SS, 286.2 ps at TT, 304.9 ps at FF (limit 320) | run 24 | 1f963b0 |
+| static IR drop | 2% per rail | VDD 1.159% (8.1 mV), VSS 1.063%, at 80.7 mW (59.8 mW of it the SRAMs' estimated power) | run 24 | 1f963b0 |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (the deck on 68 of 338 windows; 28,836 markers in 16 rules that stock blocks break too, not judged); LVS passes (pin tracing, as ASAP7 has no LVS deck) | run 24 | 1f963b0 |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv proved; rtl proved for all but 10 of 30,014 compare points, which rest on 20,000 random cycles | run 24 | 1f963b0 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | run 24 | 1f963b0 |
+| mutants | caught by the bench | 28 of 30, control 19 of 20 (default draw) | run 24 | 1f963b0 |
 
 ## Building
 
@@ -67,8 +66,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases/ from the model |
 
 Stages rerun when the content of their inputs changes, so a build folder can be reused. Every
-result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`. In run 23 on a
-15-core machine the layout and views took 3 hours, the sign-off command 52 minutes and `make
+result in runs/ can be rebuilt from a clean checkout with `make signoff THREADS=8`. In run 24 on a
+15-core machine the layout and views took 3 hours, the sign-off command 53 minutes and `make
 verify` about 20 minutes.
 
 The documents are in doc/: the specification, the interface seen at the ports and registers, the
@@ -77,19 +76,15 @@ views. runs/ has the table of runs and a record of each run that decided somethi
 
 ## Status
 
-Not signed off. Run 23 built the layout from an empty build folder with `make signoff
-SIGNOFF_FLAGS=--record` and ended in `SIGNOFF FAIL rime_acq (not signed off): 28 passed; failed:
-goals, faults; not applicable: frozen, antenna, levels, record`. Every timing, layout and logic
-check passed, and every fault was caught. The goals check failed on the die area: the floorplan
-sized the core from run 23's netlist, whose cells take less area than those of RTL freeze, and gave
-a die of 254.88 x 127.44 µm (32,482 µm²) against the specification's outline of 255.42 x 127.71 µm
-(at least 32,500 µm²). The floorplan now keeps the frozen outline and its check holds the die to it,
-but no layout has been built at that commit yet, so the miss stands in signoff/pending. The faults
-check failed only on its three pending rows, which run 23 cleared (the faults were caught), and
-which are gone. `make verify` on the same database passed but for the floorplan check's new outline
-item, which fails on this die for the same cause (scan shift through the 17 chains, the four-state
-reset run, utilization and SLVT share, the withdrawn shape, pass cycles, the bench with its probes,
-the abstract check and the proof of the shift reset exceptions all pass).
+Signed off, not released. Run 24 built the layout from an empty build folder at commit 2feff49,
+and `make signoff THREADS=8 RUN=24 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` on commit 1f963b0 ended
+in `SIGNOFF PASS rime_acq: 30 passed; not applicable: frozen, antenna, levels, record`. signoff/pending
+is empty. `make verify` on the same database passed: the floorplan, scan and spare checks (16 of 16,
+the frozen outline among them), scan shift through the 17 chains, the four-state reset run,
+utilization and SLVT share, the withdrawn shape, pass cycles, the bench with its probes, the abstract
+check and the proof of the shift reset exceptions. `make clock-spacing`, which is not part of
+`make verify`, fails with 4 places where an ECO wire lies closer to a clock-tree wire than the clock
+net's rule (1 in run 23), an open item of the integration notes.
 
 The RTL is frozen at commit e01b093 but for one mend, commit b13d8f3: the ring side's status copy
 is gated by the synchronized `core_ready`, so that a STATUS or SNAP_START read that shows
@@ -116,7 +111,7 @@ with the mutants that the bench does not catch, in the specification (section Ve
 
 The release run was made without `--record`, so the `record` check held it to the figures that
 run 14 had committed in runs/signoff.csv, and `rebuilt` held its views to views/, both as they
-stand at the tag. On later commits both hold the figures and views of the latest layout (run 23),
+stand at the tag. On later commits both hold the figures and views of the latest layout (run 24),
 which is not released. The build folder and build/release/ are not committed; `make signoff`
 and `make release` at the tag rebuild them (5 hours 12 minutes on a 15-core machine in run 18,
 runs/18_release.rst).
