@@ -372,20 +372,21 @@ is placed. The SRAMs' clock pins lie at the core's north and south edges, where 
 later puts each SRAM's clock buffer, and the grid leaves the channels between the snapshot banks
 empty. So every SRAM clock pin with no clk site within one pitch gets a clk cluster in the channel
 east of its SRAM, taken from west to east, and that cluster also reaches the next bank's pin. In
-run 23 the rules gave 21 regular clusters, 3 beside the core's control logic, 2 ring clusters
-beside the ring node and 4 in the bank channels, that is 572 spares and 30 tie-offs, 1.17% of the
-other placed cells. The control sites depend on where placement puts the control registers, so
-the count can move by a cluster from one placement to the next. A placement of the frozen outline
-gave one more control cluster (591 spares, 1.21%). The legalizer then puts each spare on the nearest free site while
+run 24 the rules gave 21 regular clusters, 4 beside the core's control logic, 2 ring clusters
+beside the ring node and 4 in the bank channels, that is 591 spares and 31 tie-offs, 1.07% of the
+other cells on the final layout. The control sites depend on where placement puts the control
+registers, so the count can move by a cluster from one placement to the next (run 23 had 3 control
+clusters and 572 spares). The legalizer then puts each spare on the nearest free site while
 every other cell is held in place.
 
 The largest distance from a standard cell to the nearest cluster with a flop of its own domain
 (a cell belongs to the ring domain if it is a ``ring_clk`` register or lies in the data cone of
 one) is held to 55 µm on ``clk`` and 20 µm on ``ring_clk``. Inside the dense logic every cell lies
 within 21 µm of a grid point (half the diagonal of the pitch), and every SRAM clock pin lies within
-one pitch of a clk cluster. In run 23 the cell farthest from a clk cluster was a port buffer
-44.6 µm away after placement, and a hold buffer 45.0 µm away after the clock trees. A 55 µm wire on M5 adds about 6 ps, which a late fix on those paths can afford. The ring logic
-is compact, and its two clusters sit inside it.
+one pitch of a clk cluster. In run 24 the cell farthest from a clk cluster was a hold buffer
+44.9 µm away on the final layout, and the farthest ring cell 12.0 µm from a ring cluster. A 55 µm
+wire on M5 adds about 6 ps, which a late fix on those paths can afford. The ring logic is compact,
+and its two clusters sit inside it.
 
 Every spare but the flops is marked do-not-touch, so repair and resizing leave them alone. The
 flops are not, since the clock-tree builder stops on a do-not-touch register (ODB-0370). Their
