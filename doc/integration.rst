@@ -9,11 +9,11 @@ and ``ring_clk`` at 20 ns, and contains 14 SRAMs.
 
 The layout, clock and scan figures below are printed by ``make integration-figures DB=... SPEF=...
 OUT=...`` from the final database, in two openroad sessions (SS, then FF) of about 150 s in all.
-That database is the one of run 23, which built the block from an empty build folder and ran the
-whole sign-off on it; the IR drop and the power come from the same run. Its ECO routed only the
-nets that it changed. Release 1.0 (run 18, tag ``v1.0``) holds an earlier layout, that of run 13,
-with another outline, other pin positions and no spare cells, so its views and not these figures
-serve a chip built on it.
+That database is the one of run 24, which built the block from an empty build folder at commit
+2feff49, with the outline frozen at a die of 255.42 × 127.71 µm. Its views were committed as
+32fedf9. Its ECO changed 107 cells and routed only their 213 nets again. Release 1.0 (run 18, tag
+``v1.0``) holds an earlier layout, that of run 13, with another outline, other pin positions and
+no spare cells, so its views and not these figures serve a chip built on it.
 
 
 Outline and pins
@@ -23,7 +23,7 @@ The block is placed in R0, north up, so that its west edge faces the decimator. 
 the x axis (MX) keeps the sample and report edges and swaps north and south. The origin is the
 south-west corner of the die.
 
-.. list-table:: Outline, run 23
+.. list-table:: Outline, run 24
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -32,13 +32,13 @@ south-west corner of the die.
      - height (µm)
      - position (µm)
    * - die
-     - 254.880
-     - 127.440
-     - (0, 0) to (254.880, 127.440)
+     - 255.420
+     - 127.710
+     - (0, 0) to (255.420, 127.710)
    * - core
-     - 246.240
-     - 123.120
-     - (4.320, 2.160) to (250.560, 125.280)
+     - 246.780
+     - 123.390
+     - (4.320, 2.160) to (251.100, 125.550)
 
 Every signal pin is a 24 × 84 nm shape at the die edge, on M4 on the east and west edges and on M5
 on the north and south edges, at least 0.288 µm apart. The table gives each group's span along its
@@ -46,7 +46,7 @@ edge, as y on the east and west edges and x on the north and south edges. The bi
 in index order except for ``smp_i``, ``smp_q`` and ``rpt_rank``, so the chip must take each bit's
 position from the figures' list of single pins.
 
-.. list-table:: Signal pins, run 23
+.. list-table:: Signal pins, run 24
    :header-rows: 1
    :widths: 10 34 8 8 20 20
 
@@ -73,7 +73,13 @@ position from the figures' list of single pins.
      - ``rpt_tag[7:0]``
      - M4
      - 8
-     - y 121.260 to 123.276
+     - y 105.420 to 120.396
+     -
+   * - north
+     - ``rst_n``
+     - M5
+     - 1
+     - x 188.652
      -
    * - north
      - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``,
@@ -83,16 +89,10 @@ position from the figures' list of single pins.
      - x 190.092 to 198.156
      - bits interleaved
    * - north
-     - ``rst_n``
-     - M5
-     - 1
-     - x 198.444
-     -
-   * - north
      - ``clk``
      - M5
      - 1
-     - x 224.652
+     - x 225.228
      -
    * - south
      - ``scan_in[16:0]``, ``scan_out[16:0]``
@@ -104,13 +104,13 @@ position from the figures' list of single pins.
      - ``scan_en``
      - M5
      - 1
-     - x 137.676
+     - x 183.468
      -
    * - south
      - ``test_mode``
      - M5
      - 1
-     - x 198.156
+     - x 195.852
      -
 
 The edges and regions are fixed by the floorplan (samples within 6 µm of the middle of the west
@@ -130,7 +130,7 @@ which run north to south over the whole core, and M8 carries stripes of the same
 east to west. The abstract LEF gives the M8 stripes as pins too, so the chip can join the grid on
 either layer.
 
-.. list-table:: Supply stripes on M8 and M9, run 23
+.. list-table:: Supply stripes on M8 and M9, run 24
    :header-rows: 1
    :widths: 8 8 10 8 10 32 24
 
@@ -147,14 +147,14 @@ either layer.
      - 23
      - 1.600
      - x = 9.320 + 10.800 k, k = 0 to 22 (9.320 to 246.920)
-     - y 2.151 to 125.289
+     - y 2.151 to 125.559
    * - VSS
      - M9
      - pins
      - 23
      - 1.600
      - x = 7.320 + 10.800 k, k = 0 to 22 (7.320 to 244.920)
-     - y 2.151 to 125.289
+     - y 2.151 to 125.559
    * - VDD
      - M8
      - stripes
@@ -183,7 +183,7 @@ down to the cells. The static drop budget is 2% of the 0.7 V supply on each rail
 grid and the block together, because the two drops add. The chip's grid may therefore drop at
 most the remainder between its supply and the block's M9 pins, at the block's load.
 
-.. list-table:: Static IR drop, run 23
+.. list-table:: Static IR drop, run 24
    :header-rows: 1
    :widths: 16 42 42
 
@@ -191,24 +191,24 @@ most the remainder between its supply and the block's M9 pins, at the block's lo
      - block's drop
      - left to the chip's grid
    * - VDD
-     - 1.624% (11.4 mV)
-     - 0.376% (2.6 mV)
+     - 1.159% (8.1 mV)
+     - 0.841% (5.9 mV)
    * - VSS
-     - 1.182% (8.3 mV)
-     - 0.818% (5.7 mV)
+     - 1.063% (7.4 mV)
+     - 0.937% (6.6 mV)
    * - load
      - 80.7 mW, 59.8 mW of it the SRAMs'
      -
 
 Most of the load is the SRAMs' estimated power, so the block's drop is an estimate too. The
-worst VDD point is at the clock buffer of the combiner SRAM ``u_prev0`` on the east edge, and the
-worst VSS point at a lane group's code clock buffer in the middle of the core.
+worst VDD and VSS points are both at the SRAM clock root buffer in the middle of the core
+(141.7, 71.6 µm).
 
 
 Clocks
 ------
 
-.. list-table:: Clocks and their registers, run 23
+.. list-table:: Clocks and their registers, run 24
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -236,7 +236,7 @@ the early min and late max columns give the extremes with the derates. The SRAMs
 their own, rooted at the flops' tree root and tuned to clock them level with or a little ahead of
 the flops, to ease their input hold.
 
-.. list-table:: Insertion delay at SS, run 23 (ps)
+.. list-table:: Insertion delay at SS, run 24 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -251,29 +251,29 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 263.3
-     - 282.0
-     - 298.7
-     - 320.5
-     - 343.4
+     - 257.7
+     - 276.1
+     - 306.2
+     - 343.0
+     - 366.7
    * - ``clk``
      - SRAMs
      - 14
-     - 240.6
-     - 255.9
-     - 277.7
-     - 285.3
-     - 302.8
+     - 242.3
+     - 257.6
+     - 275.5
+     - 283.2
+     - 300.5
    * - ``ring_clk``
      - flops
      - 243
-     - 78.4
-     - 84.9
-     - 86.1
-     - 87.2
-     - 94.0
+     - 79.0
+     - 85.7
+     - 87.3
+     - 88.7
+     - 95.7
 
-.. list-table:: Insertion delay at FF, run 23 (ps)
+.. list-table:: Insertion delay at FF, run 24 (ps)
    :header-rows: 1
    :widths: 14 12 10 12 10 10 10 12
 
@@ -288,31 +288,31 @@ the flops, to ease their input hold.
    * - ``clk``
      - flops
      - 9,382
-     - 163.3
-     - 174.6
-     - 186.4
-     - 203.9
-     - 217.4
+     - 159.9
+     - 171.6
+     - 190.7
+     - 211.0
+     - 225.1
    * - ``clk``
      - SRAMs
      - 14
-     - 150.7
-     - 160.2
-     - 178.0
-     - 184.4
-     - 195.5
+     - 151.8
+     - 161.4
+     - 176.3
+     - 183.3
+     - 194.4
    * - ``ring_clk``
      - flops
      - 243
-     - 47.9
-     - 51.5
-     - 52.5
-     - 53.7
-     - 57.7
+     - 48.1
+     - 51.8
+     - 53.4
+     - 54.7
+     - 58.8
 
 A real driver at the port adds its own delay and slew. With the SDC's ``BUFx4_ASAP7_75t_L`` on the
-port, the mean flop arrival of ``clk`` in run 23 is 15.5 ps later at SS (314.2 ps) and 6.0 ps later
-at FF (192.4 ps), and that of ``ring_clk`` 10.2 ps and 4.6 ps later (96.2 ps and 57.2 ps).
+port, the mean flop arrival of ``clk`` in run 24 is 15.9 ps later at SS (322.1 ps) and 6.1 ps later
+at FF (196.8 ps), and that of ``ring_clk`` 10.0 ps and 4.6 ps later (97.3 ps and 57.9 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -321,7 +321,7 @@ The budgets of the interface (390 ps in and 440 ps out on ``clk``, 10 ns on ``ri
 on every port in ``shift``) count from the mean arrival of the clock at the block's flops, not
 from the clock port. In the SDC each port delay names, through ``at_mean_arrival``, the register
 clock pin nearest that mean at every corner. For the chip this means that the block's ``clk`` pin
-is a clock sink with the mean insertion delay above (298.7 ps at SS and 186.4 ps at FF from an
+is a clock sink with the mean insertion delay above (306.2 ps at SS and 190.7 ps at FF from an
 ideal edge). When the chip's tree clocks the decimator's and the tracking-channel manager's
 registers at that same time, the decimator has 390 ps from its clock edge to bring a sample to the
 west pins, and the tracking-channel manager gets the report bits at its pins 440 ps before its next
@@ -333,7 +333,7 @@ The registers on port paths are not all at the mean. Their offset from it is cov
 block's own sign-off against the same budgets, and is given here for a chip that times the block
 flat.
 
-.. list-table:: Port registers, run 23 (ps)
+.. list-table:: Port registers, run 24 (ps)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -347,35 +347,35 @@ flat.
    * - ``clk``
      - SS
      - 108
-     - 298.7
-     - 289.8 to 313.3
-     - 23.5
-     - 14.6
+     - 306.2
+     - 285.4 to 331.1
+     - 45.7
+     - 24.8
    * - ``clk``
      - FF
      - 108
-     - 186.4
-     - 181.9 to 203.9
-     - 22.0
-     - 17.5
+     - 190.7
+     - 179.7 to 205.8
+     - 26.1
+     - 15.1
    * - ``ring_clk``
      - SS
      - 180
-     - 86.1
-     - 84.9 to 87.2
-     - 2.3
-     - 1.2
+     - 87.3
+     - 85.7 to 88.7
+     - 3.1
+     - 1.6
    * - ``ring_clk``
      - FF
      - 180
-     - 52.5
-     - 51.5 to 53.7
-     - 2.2
-     - 1.2
+     - 53.4
+     - 51.8 to 54.7
+     - 2.9
+     - 1.6
 
-The largest offset on ``clk`` is at ``u_snapshot.g_bank[6].slot[2]_reg``, a register of a sample
-input, and that on ``ring_clk`` at ``u_ring_node.frame_data[13]_reg`` (SS) and
-``u_ring_node.frame_write_reg`` (FF). In ``func`` the scan ports take the budgets of the
+The largest offset on ``clk`` is at ``g_group[2].u_group.g_lane[3].u_lane.accumulator_i[13]_reg``,
+a lane accumulator bit, at both corners, and that on ``ring_clk`` at ``ring_dop_start[21]_reg``
+(SS) and ``ring_search_size[15]_reg`` (FF). In ``func`` the scan ports take the budgets of the
 functional ports on their chain's clock.
 
 
@@ -432,9 +432,9 @@ The flops are stitched into 17 chains after synthesis: 16 on ``clk``, ordered in
 to east, and one on ``ring_clk``. No chain crosses between the clocks. The four flops of each
 reset synchronizer (8 in all) and the SRAMs are outside the chains. The scan flop (SDFH) has only
 an inverting output, so a chain of odd length inverts between ``scan_in`` and ``scan_out``, which
-all 17 do in run 23.
+all 17 do in run 24.
 
-.. list-table:: Scan chains, run 23
+.. list-table:: Scan chains, run 24
    :header-rows: 1
    :widths: 10 14 12 18 18 28
 
@@ -550,8 +550,8 @@ every port's setup, hold, clock-to-output and output-hold slack with flat timing
 netlist and SPEF, with ``scan_en`` free in ``shift`` on both sides. The tolerance is 10 ps, because
 the chip drives the clock into the view's lumped pin capacitance where flat timing drives the
 block's RC clock net. A port with a budget that no path reaches fails the check. The check passed
-on the views of run 23 in both modes, with largest differences of +8.1 ps (clock-to-output, ``func``)
-and +7.0 ps (``shift``) at SS, and +3.3 ps at FF.
+on the views of run 24 in both modes, with largest differences of +7.1 ps (clock-to-output, ``func``)
+and +7.3 ps (``shift``) at SS, and +3.3 ps at FF.
 
 The views hold only what the ports see. They leave out every path inside the block (register to
 register, the SRAM paths, the crossings between the clocks and the reset synchronizers), which the
@@ -566,7 +566,7 @@ Routing over the block
 
 Signals route on M2 to M7 and never above.
 
-.. list-table:: Nets by their highest routing layer, run 23
+.. list-table:: Nets by their highest routing layer, run 24
    :header-rows: 1
    :widths: 25 25 25
 
@@ -574,23 +574,23 @@ Signals route on M2 to M7 and never above.
      - signal nets
      - clock nets
    * - M2
-     - 1,429
-     - 1
-   * - M3
-     - 42,438
-     - 519
-   * - M4
-     - 9,955
-     - 360
-   * - M5
-     - 451
-     - 159
-   * - M6
-     - 475
-     - 8
-   * - M7
-     - 35
+     - 1,434
      - 0
+   * - M3
+     - 42,182
+     - 513
+   * - M4
+     - 10,146
+     - 368
+   * - M5
+     - 398
+     - 160
+   * - M6
+     - 463
+     - 7
+   * - M7
+     - 25
+     - 1
 
 The 72 nets of a single pin, such as SRAM read bits that nothing reads, have no wire. M8 and M9
 carry only the supply mesh. The abstract LEF obstructs M1 to M7 over the whole outline and has the
@@ -607,22 +607,23 @@ reach the pins, which it approaches on M4 or M5 from outside.
 Spare cells
 -----------
 
-The layout carries 30 clusters of spare cells for metal-only fixes (specification, section Spare
-cells). They serve no function until a fix uses them. Each cluster holds two NAND2x1, two NOR2x1,
-one each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1, XNOR2x1 and AO22x1 (the mux), two INVx2,
-two BUFx2, one TIEHIx1 and one TIELOx1, and two SDFHx1 flops for ``clk`` or three for
-``ring_clk``. Every input is tied to the cluster's tie-off ``spare_cNN_tie`` (net
-``spare_cNN_low``), and every output is open. The gates are marked do-not-touch; the flops are
-not, and their clock pins are tied, so they are in no clock tree and no scan chain.
+The layout of run 24 carries 31 clusters of spare cells for metal-only fixes, 591 cells in all
+(specification, section Spare cells). They serve no function until a fix uses them. Each cluster
+holds two NAND2x1, two NOR2x1, one each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1, XNOR2x1 and
+AO22x1 (the mux), two INVx2, two BUFx2, one TIEHIx1 and one TIELOx1, and two SDFHx1 flops for
+``clk`` or three for ``ring_clk``. Every input is tied to the cluster's tie-off
+``spare_cNN_tie`` (net ``spare_cNN_low``), and every output is open. The gates are marked
+do-not-touch; the flops are not, and their clock pins are tied, so they are in no clock tree and
+no scan chain.
 
 A fix joins a spare flop to the nearest leaf net of its domain's clock tree and leaves its scan-in
-and scan-enable tied, so the flop stays out of the chains. The cells of a cluster lie within 5.1 µm
+and scan-enable tied, so the flop stays out of the chains. The cells of a cluster lie within 5.7 µm
 of each other, around the centres below, from ``make integration-figures`` on the final database
-of run 23. The grid clusters sit on a 30 µm pitch over the standard-cell area, the control
+of run 24. The grid clusters sit on a 30 µm pitch over the standard-cell area, the control
 clusters beside the core's control registers, the ring clusters beside the ring node, and the
 bank-channel clusters near the SRAM clock pins at the core's north and south edges.
 
-.. list-table:: Spare clusters of run 23 (centre of the cells, µm)
+.. list-table:: Spare clusters of run 24 (centre of the cells, µm)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -639,14 +640,14 @@ bank-channel clusters near the SRAM clock pins at the core's north and south edg
      - 19
      - grid
    * - ``spare_c01``
-     - 48.7
+     - 48.6
      - 77.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c02``
      - 78.7
-     - 47.2
+     - 47.0
      - ``clk``
      - 19
      - grid
@@ -657,56 +658,56 @@ bank-channel clusters near the SRAM clock pins at the core's north and south edg
      - 19
      - grid
    * - ``spare_c04``
-     - 108.7
+     - 108.9
      - 47.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c05``
-     - 108.7
-     - 77.2
+     - 108.8
+     - 77.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c06``
-     - 138.8
-     - 17.1
+     - 138.7
+     - 17.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c07``
-     - 138.7
-     - 47.1
+     - 138.8
+     - 47.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c08``
-     - 138.8
-     - 77.2
+     - 138.5
+     - 77.3
      - ``clk``
      - 19
      - grid
    * - ``spare_c09``
-     - 168.7
-     - 17.0
+     - 168.8
+     - 17.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c10``
      - 168.8
-     - 47.0
+     - 47.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c11``
-     - 168.7
+     - 168.8
      - 77.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c12``
-     - 168.8
-     - 107.1
+     - 168.7
+     - 107.2
      - ``clk``
      - 19
      - grid
@@ -717,97 +718,103 @@ bank-channel clusters near the SRAM clock pins at the core's north and south edg
      - 19
      - grid
    * - ``spare_c14``
-     - 198.7
-     - 47.2
+     - 198.8
+     - 47.0
      - ``clk``
      - 19
      - grid
    * - ``spare_c15``
-     - 198.7
-     - 77.0
+     - 198.8
+     - 77.3
      - ``clk``
      - 19
      - grid
    * - ``spare_c16``
-     - 198.7
-     - 107.3
+     - 198.6
+     - 107.2
      - ``clk``
      - 19
      - grid
    * - ``spare_c17``
      - 228.7
-     - 17.0
+     - 17.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c18``
-     - 228.6
-     - 47.0
+     - 228.7
+     - 47.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c19``
      - 228.7
-     - 77.5
+     - 77.6
      - ``clk``
      - 19
      - grid
    * - ``spare_c20``
      - 228.8
-     - 107.2
+     - 107.1
      - ``clk``
      - 19
      - grid
    * - ``spare_c21``
      - 176.2
-     - 99.7
+     - 99.5
      - ``clk``
      - 19
      - control
    * - ``spare_c22``
-     - 176.2
-     - 114.6
+     - 176.5
+     - 114.8
      - ``ring_clk``
      - 20
      - ring
    * - ``spare_c23``
+     - 191.3
+     - 99.6
+     - ``clk``
+     - 19
+     - control
+   * - ``spare_c24``
      - 191.4
      - 114.8
      - ``ring_clk``
      - 20
      - ring
-   * - ``spare_c24``
-     - 206.2
-     - 114.6
-     - ``clk``
-     - 19
-     - control
    * - ``spare_c25``
-     - 221.1
-     - 69.8
+     - 206.1
+     - 114.8
      - ``clk``
      - 19
      - control
    * - ``spare_c26``
-     - 32.3
-     - 124.1
+     - 221.2
+     - 69.6
      - ``clk``
      - 19
-     - bank channel
+     - control
    * - ``spare_c27``
-     - 32.3
-     - 3.2
+     - 32.4
+     - 124.4
      - ``clk``
      - 19
      - bank channel
    * - ``spare_c28``
-     - 106.2
-     - 124.1
+     - 32.4
+     - 3.2
      - ``clk``
      - 19
      - bank channel
    * - ``spare_c29``
-     - 106.2
+     - 106.4
+     - 124.4
+     - ``clk``
+     - 19
+     - bank channel
+   * - ``spare_c30``
+     - 106.4
      - 3.2
      - ``clk``
      - 19
@@ -817,8 +824,9 @@ Open items
 ----------
 
 The ECO on the routed database routes again only the nets of the cells that it changed and keeps
-every other wire, so a later metal or functional ECO moves few wires. In run 23 it routed 236 nets
-again in 39 minutes at 7 threads, and every other net kept its wires. The clock and routing figures above must be printed again after any ECO.
+every other wire, so a later metal or functional ECO moves few wires. In run 24 it routed 213 nets
+again in 35 minutes at 7 threads, and every other net kept its wires. The clock and routing
+figures above must be printed again after any ECO.
 
 These items are open. Those that concern verification alone, such as the repeatability of the
 sign-off command's ``rtl`` check and the reset exceptions of ``shift``, are listed in the Rime-ACQ
@@ -830,11 +838,12 @@ specification (section Verification, Open items).
   written, so the kept clock wires stay as the routing stage drew them. While the rules are off,
   though, a new wire may be drawn next to a kept clock wire at the default spacing rather than the
   rule's. The sign-off ``routing`` check holds such nets to the LEF's spacing only, so it does not
-  see that. ``make clock-spacing`` finds 1 such place in run 23's layout, on M4, 24 nm from a
-  clock net's tapered end against the rule's 48 nm, 0.96 µm from a pin (2 in run 22, runs/21).
+  see that. ``make clock-spacing`` finds 4 such places in run 24's layout, on M2 and M3 at 18 nm
+  against the rule's 36 nm and on M4 at 24 nm against 48 nm, each within 0.5 µm of a pin (1 in
+  run 23, 2 in run 22).
   The ECO does not yet hold the rule's spacing.
 * The ECO route's retry on DRT-1231 (routing the nets of that pin's cell again) and its fall-back to
-  a whole-block route have not run, since the routes of runs 20 and 22 completed at the first
+  a whole-block route have not run, since the routes of runs 20, 22, 23 and 24 completed at the first
   attempt.
 * The SRAM timing views are typical-only, and the block carries them at every corner with a 10%
   derate, so every figure resting on them is an estimate. These are the SRAM rows of the insertion
@@ -847,13 +856,13 @@ specification (section Verification, Open items).
 * Hold at the top usually reads a few ps worse than in the block alone. The specification's
   sign-off margins are +10 ps of hold at FF on every endpoint, SRAM inputs included, and +20 ps of
   setup at SS.
-* On the views of run 23 the abstract check read clock-to-output at SS up to 8.1 ps optimistic, so
-  the chip should keep about 9 ps of margin there.
+* On the views of run 24 the abstract check read clock-to-output at SS up to 7.3 ps optimistic, so
+  the chip should keep about 8 ps of margin there.
 * The Liberty views read the paths from ``rst_n`` and ``ring_rst_n`` optimistic by the insertion
   delay of their clock (see Timing abstract), so the chip should time those two ports flat or keep
   that much margin on their ``set_max_delay``.
 * A domain still acts at the first two clock edges after its reset port falls: a sample or ring
   byte taken there is handled as usual, and a report beat registered at the second edge is sent.
-* The kit's DRC deck is judged on a sample of windows in each run. Run 23 ran the default draw
+* The kit's DRC deck is judged on a sample of windows in each run. Run 24 ran the default draw
   alone, 68 of the die's 338 windows, and the rest of its die is not checked. Other draws ran on
   earlier layouts only (195 windows in all on run 22's, runs/22_drc_windows.txt).
