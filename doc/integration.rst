@@ -226,7 +226,9 @@ Clocks
      - ring node and the ring half of the clock crossing, 243 flops
 
 The two clocks are asynchronous to each other, and every crossing inside the block goes through a
-synchronizer or a held bus, so the chip needs no relation between them. In ``shift`` both are
+synchronizer or a held bus, so the chip needs no phase relation between them. Their periods must
+keep at least ten ``clk`` periods to one of ``ring_clk``, with ``clk`` from 977.5 ps to 2 ns and
+``ring_clk`` from 20 to 50 ns (Rime-ACQ specification, Clock crossing). In ``shift`` both are
 driven from the tester through the same ports and trees.
 
 The tables give the insertion delay of the rising edge from the clock port to the register clock

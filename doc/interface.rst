@@ -303,8 +303,8 @@ Register ring
 
 The ring is a byte-wide daisy chain. The node passes every byte on with one ring_clk cycle of
 delay, so ``ring_out_valid`` and ``ring_out_data`` after a ring edge equal ``ring_in_valid`` and
-``ring_in_data`` at that edge. The only change it makes is to the data bytes of a read addressed
-to it.
+``ring_in_data`` at that edge, except that ``ring_in_data`` is ignored while ``ring_in_valid`` is
+0 and ``ring_out_data`` is 0 then. The only change it makes is to the data bytes of a read addressed to it.
 
 A frame is six consecutive valid bytes: node ID, command, and the data bytes d0 to d3, least
 significant first. Command bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the
@@ -622,18 +622,20 @@ free.
    * - sample while the core is in reset
      - not taken and not counted
    * - ACQUIRE taken while samples arrive
-     - the first sample taken after the take opens the snapshot. The ring side cannot tell which
-       one that will be, and SNAP_START reports it.
+     - the sample taken at the take edge, or else the first one after it, opens the snapshot. The
+       ring side cannot tell which one that will be, and SNAP_START reports it.
    * - reports of consecutive passes
      - never overlap, they are 20,480 edges apart
    * - equal metrics in the sorter
      - the smaller bin ranks first, then the smaller delay
    * - STATUS or SNAP_START read while the core changes them
-     - the four data bytes come from one value, taken at the ring edge of the command byte
+     - the four data bytes come from one value, taken at the ring edge of the command byte. Both
+       registers come from one status copy, so a SNAP_START read that follows a STATUS read
+       showing a new SNAP_VALID gets the new start.
    * - ring reset between a command write and the core's take
      - free. The command runs if the core took it first and is withdrawn otherwise. The ring side
-       keeps no record of it, and a refusal that returns during the reset is lost. BUSY shows
-       which happened.
+       keeps no record of it, and its refusal is lost, also when it returns after the reset. BUSY
+       shows which happened.
 
 
 Resets
@@ -669,8 +671,8 @@ its reports go on.
 When ``ring_rst_n`` rises between ring edges 0 and 1, ring edge 5 is the first at which the node
 acts. A byte at ring edge 5 is passed on, and it starts a frame if ``ring_in_valid`` was 0 at ring
 edge 4. A byte at ring edge 4 or earlier is neither passed on nor counted as the start of a frame.
-For a few ring_clk cycles after the release, the core's fields in STATUS and SNAP_START may read as
-0 while their synchronizers refill.
+A STATUS or SNAP_START read whose command byte is taken at ring edge 9 or earlier shows the core's
+fields and SNAP_START as 0, and one taken at ring edge 10 or later shows their values.
 
 A frame that the reset cuts is lost. When the node enters reset mid-frame, the nodes after it see
 fewer than six bytes and drop them. When it leaves reset mid-frame, it passes on only the tail,

@@ -515,7 +515,10 @@ is pending, because the ring node refuses set-up writes then. The core-side copy
 raises ``cmd_valid``, and it holds until the next request. The core must take or refuse a request
 within four ``clk`` cycles of ``cmd_valid`` rising, and the sequencer does so one cycle after.
 Both keep the copy well inside one ``ring_clk`` period, before a ring reset could zero the set-up
-registers under a request that the core still sees. Refusals return with the acknowledge, and busy, phase, snapshot-valid, tag
+registers under a request that the core still sees. The crossing holds, and the figures under
+Crossing latencies in the Rime-ACQ interface apply, with ``clk`` from 977.5 ps to 2 ns and
+``ring_clk`` from 20 to 50 ns, at least ten ``clk`` periods to one of ``ring_clk``. The bench runs
+at the rated clocks only, 977.5 ps and 20 ns. Refusals return with the acknowledge, and busy, phase, snapshot-valid, tag
 and SNAP_START return as status.
 
 A core reset can be shorter than one ``ring_clk`` period, so the ring side might never see it.
@@ -1192,8 +1195,7 @@ The bench's runs ``reset_copy_search``, ``reset_copy_idle`` and ``reset_copy_cap
 core after a finished search, after a complete snapshot and during a capture, and read STATUS or
 SNAP_START once after each reset, with the command byte at each of the six ring edges after the
 fall of ``rst_n``. A read that shows CORE_READY = 0 must show every field of the core as 0, and
-each run must read at the edge at which CORE_READY falls. With the status copy's outputs ungated
-(commit 2df1002) the runs fail at that edge.
+each run must read at the edge at which CORE_READY falls.
 
 Mutants
 ~~~~~~~
