@@ -478,8 +478,11 @@ Crossing latencies
 
 Commands, refusals and status cross between the clocks through two-flop synchronizers, so each
 latency depends on the phase of the two clocks. The figures below were measured in a simulation
-of the ring node and the clock crossing with zero wire delay. A synchronizer that goes metastable
-adds one cycle of its own clock.
+of the ring node and the clock crossing with zero wire delay. The three CORE_READY rows add
+``clk`` cycles of the core to ring_clk cycles of the ring side, so they are given as the sum of
+both, which holds over the clock range of the Rime-ACQ specification, Clock crossing. Their values
+at the rated clocks, 977.5 ps and 20 ns, are in brackets. A synchronizer that goes metastable adds
+one cycle of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -502,22 +505,35 @@ adds one cycle of its own clock.
    * - fall of ``rst_n``
      - CORE_READY reads 0, with every core field at 0, from the read whose command byte is taken
        this long after the fall
-     - 2.1 to 3.2 ring_clk cycles
+     - 2 ring_clk cycles plus 2 ``clk`` cycles to 3 ring_clk cycles plus 3 ``clk`` cycles (2.09 to
+       3.15 ring_clk cycles)
    * - fall of ``rst_n``
      - a pending command is withdrawn (PENDING 0, ERR_DROPPED 1)
      - one ring_clk cycle after CORE_READY reads 0
-   * - rise of ``rst_n`` after a core reset of 4 to 6 ns
+   * - fall of ``rst_n``, for a core reset of 4 to 6 ns
      - the ring edge that takes the command byte of the first read that shows CORE_READY = 1
-     - 6.9 to 7.9 ring_clk cycles
+     - 7 ring_clk cycles plus 2 ``clk`` cycles to 8 ring_clk cycles plus 3 ``clk`` cycles (7.09 to
+       8.15 ring_clk cycles after the fall, 6.79 to 7.95 after the rise)
    * - rise of ``rst_n`` after a core reset of 200 ns or more
      - the ring edge that takes the command byte of the first read that shows CORE_READY = 1
-     - 4.3 to 5.3 ring_clk cycles
+     - 4 ring_clk cycles plus 6 ``clk`` cycles to 5 ring_clk cycles plus 7 ``clk`` cycles (4.29 to
+       5.35 ring_clk cycles)
 
 The ring side refreshes its status copy every 6 ring_clk cycles, so a change in the core reaches
 the copy within 9 ring_clk cycles. After a long core reset CORE_READY returns sooner, because the
 ring side has acknowledged the low while the reset lasted. In the block testbench an ACQUIRE
 written on the ring takes the snapshot's sample 0 23.5 to 24.5 ``clk`` cycles after the ring edge
 that takes d3.
+
+The CORE_READY rows follow from the RTL. ``core_ready`` falls at the third ``clk`` edge after the
+fall of ``rst_n``, 2 to 3 ``clk`` cycles after it. Let R be the first ring edge after that, and
+R + n the n-th ring edge after R. Reads whose command byte is taken at R + 2 or later show
+CORE_READY = 0, until it returns. After a core reset of 4 to 6 ns the ring side acknowledges the
+low at R + 2, and ``core_ready`` rises 2 to 3 ``clk`` cycles after that acknowledge, within the same
+ring_clk cycle, so the first read that shows CORE_READY = 1 takes its command byte at R + 7. After
+a core reset of 200 ns or more, ``core_ready`` rises at the seventh ``clk`` edge after the rise of
+``rst_n``, 6 to 7 ``clk`` cycles after it, and the first read that shows CORE_READY = 1 takes its
+command byte at the fourth ring edge after the first ring edge that follows that rise.
 
 
 Commands
@@ -768,8 +784,9 @@ reads 0x00000158 in revision 1 and 0x00000118 in releases 1.0 and 1.1. An ABORT 
      - as for BUSY, and always by the time PENDING falls
    * - ``rst_n`` falls
      - STATUS reads DONE = 0
-     - with CORE_READY = 0, from the read whose command byte is taken 2.1 to 3.2 ring_clk cycles
-       after the fall
+     - with CORE_READY = 0, from the read whose command byte is taken 2 ring_clk cycles plus 2
+       ``clk`` cycles to 3 ring_clk cycles plus 3 ``clk`` cycles after the fall (2.09 to 3.15
+       ring_clk cycles at the rated clocks)
    * - ``ring_rst_n`` rises between ring edges 0 and 1
      - DONE in STATUS again
      - from the read whose command byte is taken at ring edge 10
